@@ -1,0 +1,276 @@
+Tarweed-RF plan
+===============
+
+Tarweed-RF is the register file of one SIMD of the GPU compute unit. It
+holds 64 vector registers of eight 32-bit lanes for each of eight waves in
+four banks of SRAM, a scalar file of wave-uniform values in flip-flops, and a
+32-bit uniform datapath. Every clock the wave scheduler can issue one vector
+operation with up to three sources and one uniform operation. We read the
+vector sources from the banks, insert scalar sources as broadcasts, collect
+the three operands and send them to the lanes six cycles after issue. The
+block is flat, on ASAP7, at 850 MHz, and is placed 128 times on the chip (64
+compute units of two SIMDs), so its area is paid 128 times.
+
+The ports, the issue word, the ordering rules, the ring and the resets are
+specified in ``doc/interface.rst``. This document derives the sizes, the
+pipeline, the budgets, the floorplan and the clock and power plans. The
+bank-and-collector organisation, the wave-interleaved mapping and the scalar
+file for uniform values follow "A Survey of Techniques for Architecting and
+Managing GPU Register File" (section 2.2 for banks and operand collectors,
+section 4.6 for the scalar file). Its memory-technology and power-gating
+schemes do not apply here.
+
+Targets
+-------
+
+=====================================  ==============================================
+Item                                   Target
+=====================================  ==============================================
+core clock ``clk``                     850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV
+hold                                   met at SS and FF
+uncertainty                            35 ps setup, 8 ps hold
+ring clock ``ring_clk``                100 MHz, asynchronous to ``clk``
+modes                                  ``func``, and ``shift`` at 100 MHz
+scan                                   full scan in 8 chains, clock gating throughout
+issue port                             input delay 530 ps, ``issue_ready`` output delay 470 ps
+operand bus                            output delay 590 ps
+writeback ports                        input delay 650 ps
+ring ports                             4 ns
+outline                                near-square, aspect ratio up to 1.25, 48% utilisation
+Vt mix                                 SLVT at most 28% of cells, LVT unrestricted
+routing                                signals on M1 to M7, M8 and M9 for power
+static IR drop                         3% per rail, each macro counted at 2.0 mW
+operand latency                        at most 7 cycles without conflicts (we give 6)
+throughput                             one three-source vector and one uniform operation per clock
+=====================================  ==============================================
+
+Bank mapping
+------------
+
+Each wave has 64 vector registers of 256 bits, so the eight waves need
+512 rows of 256 bits. Four banks of 128 rows give exactly that. Each bank is
+four ``fakeregfile_128x64`` macros side by side (one read port, one write
+port, a bit write mask). Macro ``k`` of a bank holds lanes ``2k`` and
+``2k+1``.
+
+Register ``r`` of wave ``w`` lives in bank ``(r + w) mod 4``, row
+``{w, r[5:2]}``. Consecutive registers of one wave fall in different banks, so
+an operation reading ``v4, v5, v6`` reads three banks in one cycle. The same
+register of neighbouring waves also falls in different banks. As an example,
+``v9`` of wave 3 is in bank ``(9 + 3) mod 4 = 0``, row ``3*16 + 2 = 50``.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which ``issue_valid`` and ``issue_ready`` are both
+high. Without conflicts the word is served in cycle 1.
+
+=====  ===========================================  ====================================  ============================
+Cycle  Vector sources                               Scalar sources                        Uniform operation
+=====  ===========================================  ====================================  ============================
+0      issue word into the issue stage
+1      bank arbitration, read-address registers     port arbitration, index registers
+2      macros sample the read address               scalar file read, read registers      operands read
+3      macro data into the read-data registers,     scalar data into a broadcast          ALU, result register
+       with write forwarding                        register in each column
+4      crossbar into a collector slot               broadcast into its slot               result into the scalar file
+5      collector into the operand register
+6      ``operand_valid``, ``operand_data``
+=====  ===========================================  ====================================  ============================
+
+The latency is six cycles, one inside the limit of seven. Cycle 1 holds all
+arbitration and computes the registered ``issue_ready``, as the requirements
+fix. Each bank has one read port, so sources in one bank are read in
+successive cycles, and two sources naming the same register are read once.
+Because ``issue_ready`` is a register, a word can arrive in the cycle after a
+stall is decided. The issue stage therefore holds two words. The younger word
+may use the banks that the older leaves idle for its vector sources, and
+collects them in the second operand collector, so two operations collect at
+once while a conflicted one finishes. Operands still leave in issue order.
+
+Why two collectors are enough
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Vector operation ``j`` uses collector ``j mod 2``. Its data arrive from the
+end of cycle ``s + 3`` (``s`` its first service cycle) and it drains at most
+two edges after its last data, since the issue stage releases at most two
+words at one edge and then holds at most one. Operation ``j + 2`` can only
+enter the issue stage after operation ``j`` has left it. It can't enter at the
+very edge at which ``j`` leaves, because operation ``j + 1`` is then in the
+stage with ``j`` and ``issue_ready`` is 0. So its first data arrive no earlier
+than the edge at which collector ``j mod 2`` drains, and a collector slot can
+be loaded at the same edge as its old contents move to the operand register.
+
+Uniform result forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A uniform result reaches the scalar file three cycles after its service. A
+reader served one cycle later takes it from the result register on the way
+into the ALU or the broadcast registers. A reader served two cycles later
+takes it into its scalar read register. From three cycles on the file holds
+it. A loop counter in every word therefore costs no cycle, where an interlock
+would cut issue to one word in three.
+
+Clocks, resets and modes
+------------------------
+
+=============  =========  =============================  ===============================================
+Clock          Period     Modes                          Notes
+=============  =========  =============================  ===============================================
+``clk``        1.176 ns   ``func``                       core, all banks, scalar file, issue and operands
+``clk``        10 ns      ``shift``                      scan shift, ``scan_en`` held 1 by case analysis
+``ring_clk``   10 ns      ``func``, ``shift``            ring node only, asynchronous to ``clk``
+=============  =========  =============================  ===============================================
+
+Each reset is asserted asynchronously and released through a two-stage
+synchroniser of its own clock (``reset_sync``). The logic takes its reset
+from one register behind the synchroniser and uses it synchronously, because
+the library's scan flip-flops have no asynchronous reset. ``issue_ready`` is
+cleared from the synchroniser's output, one edge ahead of the logic, so it is
+0 in every cycle whose closing edge resets the logic.
+
+Only the ring node lives on ``ring_clk``. Its request crosses into the core
+over a four-phase handshake with two-stage synchronisers, with the request
+fields held steady until the acknowledge (a qualified crossing). The core's
+read data and its in-reset flag cross back the same way. The crossings are
+bounded in the constraints by ``set_max_delay -ignore_clock_latency`` and are
+listed in the sign-off configuration.
+
+The block is flat, so there is no partition boundary to time across. Sign-off
+times the whole layout at once.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers. After 35 ps
+of setup uncertainty each port leaves this much of the 1176 ps period to the
+block, before derates and setup:
+
+=======================  ===========  =========  =====================================
+Port                     Delay        Budget     Register
+=======================  ===========  =========  =====================================
+``issue_valid``, data    530 ps in    611 ps     issue stage, beside the north pins
+``issue_ready``          470 ps out   671 ps     ready register, beside its pin
+``operand_*``            590 ps out   551 ps     operand register, beside the south pins
+``wb_*``                 650 ps in    491 ps     write stage 1, beside the east pins
+``ring_*``               4 ns         5965 ps    ring node
+=======================  ===========  =========  =====================================
+
+Every port therefore has a register next to its pins and nothing but a
+buffer between. The macro read path is 218 ps, or 240 ps with the 10% derate
+that its typical-only view takes, out of 1141 ps, which leaves the forwarding
+merge and a long wire from the macro pins to the read-data register.
+
+Scalar file size
+----------------
+
+The requirements name the scalar file as the size driver (48 to 96 entries,
+64 planned). Each entry is a usable scalar register. After the first
+synthesis the entry count is set within that range to come nearest the
+planned 50,000 cells, and the figures of that synthesis are recorded in
+``runs/``. The index is the 8-bit sum of the 7-bit base and the 6-bit
+register, compared against ``SCALAR_ENTRIES``, so it never wraps into another
+wave's entries.
+
+Floorplan
+---------
+
+The block is sliced by lane pair, because the crossbar never moves data
+between lanes. Column ``k`` holds macro ``k`` of all four banks.
+
+::
+
+    north: clk, resets, issue_*, ring_*
+   +-----------------------------------------------------------------+
+   | issue stage, arbiter, ring node, counters                       |
+   | scalar file                                uniform ALU          | <- wb_scalar_*
+   +----------------+----------------+----------------+--------------+
+   |ch [b0|b1] ch   | [b0|b1] ch     | [b0|b1] ch     | [b0|b1] ch   | <- wb_* (write
+   |   [b2|b3]      | [b2|b3]        | [b2|b3]        | [b2|b3]      |    stage 1 at
+   |  lanes 0,1     |  lanes 2,3     |  lanes 4,5     |  lanes 6,7   |    the east edge)
+   +----------------+----------------+----------------+--------------+
+   | read-data registers, crossbar, collectors, operand register,    |
+   | scalar broadcast registers, one set for each column             |
+   +-----------------------------------------------------------------+
+    south: operand_data lanes 0..7 west to east, operand_valid
+
+Each column holds two back-to-back pairs of macros, stacked with no gap
+because no pin faces north or south. The west macro of a pair is R0 and the
+east one MY, so all pins face outward into vertical channels. A column is
+16.72 um wide and 67.2 um tall. The outer channels are about 14 um and the
+three inner ones, shared by two columns, about 20 um, so the macro band is
+about 155 um wide. The channels hold the read-address and write-stage
+registers of their macros and carry the read data south. Wires across the
+macro band run on M5 to M7 over the macros, whose obstructions stop at M4.
+
+The scalar read data cross to each column's broadcast register in a cycle of
+their own, so no net carries one scalar value to 256 loads across the die.
+Writeback data are registered at the east edge and cross west in the next
+cycle.
+
+Pins
+~~~~
+
+======  ======  ==================================================================
+Edge    Pins    Ports
+======  ======  ==================================================================
+north   216     ``clk`` (middle), ``rst_n``, ``ring_clk``, ``ring_rst_n``,
+                ``issue_*`` (98), ``ring_*`` (114)
+south   769     ``operand_data`` by lane, lane 0 at the west end, the three slots
+                of a lane side by side, then ``operand_valid``
+east    318     ``wb_*`` (276), ``wb_scalar_*`` (42)
+west    17      ``scan_en``, ``scan_in``, ``scan_out``
+======  ======  ==================================================================
+
+The south edge needs 769 pins in about 155 um, one every 0.2 um, against a
+vertical track pitch of 0.048 um on M5.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The sixteen macros take 16 x 8.36 x 33.6 = 4,494 um2. The outline is set
+from the first synthesis at 48% utilisation (standard cells, taps and macros
+over the core area) and an aspect ratio of at most 1.25, and it is frozen at
+RTL freeze. The figures are in ``runs/``.
+
+Power
+-----
+
+Rails are on M1 and M2. Straps alternate in direction on M5, M6, M7, M8 and
+M9, with M5 straps over each macro's M4 supply stripes, so that every layer
+pair is joined. The M9 straps are the block's supply pins. The macros alone
+draw 32 mW (2.0 mW each), about 3 W/mm2 in the macro band. We assume the
+chip's bumps on a 50 um pitch for each rail, VDD and VSS offset by half a
+pitch, each with a 16 um pad, and sign-off feeds each rail at points on the
+M9 straps under those pads. The drop limit is 3% per rail. The drop is
+analysed on the floorplan's grid with the macro load before placement,
+because the grid is frozen for the ECO.
+
+Clock tree
+----------
+
+The root is ``clk`` in the middle of the north edge, with a trunk down the
+middle and clock gates near their register groups. The macros' clock pins are
+taken from the tree about 60 ps ahead of the registers that drive them, to
+absorb the macros' 50 ps hold requirement with few hold buffers. We aim at
+30 ps of skew between registers and about 300 ps of insertion delay.
+``ring_clk`` gets a small tree of its own in the north band.
+
+Test
+----
+
+Full scan in eight chains: seven on ``clk`` and one on ``ring_clk``, so that
+no chain crosses a clock. The reset synchronisers stay off the chains. Every
+register group with an enable has an ``ICGx1_ASAP7_75t_L`` behind the
+``clock_gate`` wrapper, with its test enable on ``scan_en``. While
+``scan_en`` is high the banks' read and write enables are held low.
+
+Packed-write revision
+---------------------
+
+The write stage keeps one mask register per half lane in each column (four
+per column, sixteen in all), loaded alike in this revision and kept apart in
+synthesis. The packed-write ECO adds two registers for ``wb_half`` at the
+east edge, on an existing clock leaf and scan chain, and an AND gate in front
+of each half-lane mask register, which is tens of cells. Free sites are left
+beside those registers.
