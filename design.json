@@ -1,6 +1,31 @@
 {
   "top": "tarweed_rf",
-  "files": [],
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/sync_cell.v",
+    "rtl/reset_sync.v",
+    "rtl/regfile_macro.v",
+    "rtl/rf_write_stage.v",
+    "rtl/rf_column_write.v",
+    "rtl/rf_bank_read.v",
+    "rtl/rf_scalar_broadcast.v",
+    "rtl/rf_crossbar.v",
+    "rtl/rf_collector.v",
+    "rtl/rf_operand_reg.v",
+    "rtl/rf_column.v",
+    "rtl/rf_arbiter.v",
+    "rtl/rf_issue_stage.v",
+    "rtl/rf_base_table.v",
+    "rtl/rf_conflict_counters.v",
+    "rtl/rf_scalar_read.v",
+    "rtl/rf_uniform_alu.v",
+    "rtl/rf_scalar_file.v",
+    "rtl/rf_scalar_writeback.v",
+    "rtl/rf_operand_order.v",
+    "rtl/rf_ring_node.v",
+    "rtl/rf_ring_access.v",
+    "rtl/tarweed_rf.v"
+  ],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},

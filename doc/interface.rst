@@ -11,8 +11,8 @@ clock.
 
 This document is the specification that the RTL, the reference model and
 the testbench are written from. Every figure that verification needs is
-given here once. The plan (``doc/plan.rst``) derives the sizes, budgets and
-floorplan.
+given here once. The sizes, budgets and floorplan are derived in the
+Tarweed-RF plan.
 
 Parameters
 ----------
@@ -27,7 +27,7 @@ lanes                         8        32 bits each
 banks                         4        each four ``fakeregfile_128x64``
 ============================  =======  =====================================
 
-The value of ``SCALAR_ENTRIES`` is set in ``rtl/tarweed_rf.v`` and follows
+The value of ``SCALAR_ENTRIES`` is a parameter of the top module and follows
 the sizing rule in the plan.
 
 Ports
@@ -205,8 +205,10 @@ end.
 Operand transfer
 ~~~~~~~~~~~~~~~~
 
-Let ``c`` be the cycle in which the last read of vector operation ``k`` was
-served (or in which it left the issue stage, if it needs no read). Its
+Let ``c`` be the cycle in which the last of the vector and scalar sources of
+vector operation ``k`` was served, or the cycle in which its word left the
+issue stage if it has no valid source. A uniform operation in the same word
+does not delay it. Its
 operands are on the bus in cycle ``t(k) = max(c + 5, t(k-1) + 1)``, where
 ``k-1`` is the vector operation issued before it. Without conflicts ``c = 1``
 and the latency is six cycles. The two operand collectors let a younger
@@ -345,7 +347,7 @@ Status   Answer to a write or read request
 =======  =====================================================================
 0        accepted: the request is open
 1        busy: another request is open or its handshake is still returning
-2        refused: the core domain is in reset
+2        refused: the core domain is in reset (takes precedence over busy)
 3        reserved opcode (op = 3), no action
 =======  =====================================================================
 

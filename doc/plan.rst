@@ -12,7 +12,7 @@ block is flat, on ASAP7, at 850 MHz, and is placed 128 times on the chip (64
 compute units of two SIMDs), so its area is paid 128 times.
 
 The ports, the issue word, the ordering rules, the ring and the resets are
-specified in ``doc/interface.rst``. This document derives the sizes, the
+specified in the Tarweed-RF interface document. This one derives the sizes, the
 pipeline, the budgets, the floorplan and the clock and power plans. The
 bank-and-collector organisation, the wave-interleaved mapping and the scalar
 file for uniform values follow "A Survey of Techniques for Architecting and
