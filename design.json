@@ -35,12 +35,14 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "tarweed_rf_tb",
-    "files": [],
+    "files": ["sim/fakeregfile_128x64.v", "model/tarweed_rf_model.sv", "tb/tarweed_rf_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": []
+    "plusargs": ["+test=workload", "+test=bank", "+test=scalar", "+test=forward", "+test=ring",
+                 "+test=core_reset", "+test=ring_reset", "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=range"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tarweed_rf_model.sv",

@@ -1,0 +1,3 @@
+# Tarweed-RF scan shift: clk at 100 MHz, scan_en held high
+set mode shift
+source [file join [file dirname [info script]] tarweed_rf.sdc]

@@ -1,0 +1,64 @@
+# Checks that stop the flow: open endpoints, illegal macros, open supplies (unmatched constraints are caught in the logs)
+
+# Before the chains are stitched, the scan inputs of the scan flops are the only open endpoints allowed
+proc check_constraints {stage {open_scan_inputs 0}} {
+  with_output_to_variable report { check_setup -verbose }
+  set open {}
+  set section ""
+  foreach line [split $report \n] {
+    if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> verb section]} {
+      if {![string match "unconstrained endpoint*" $section]} { lappend open $line }
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || ![string match "unconstrained endpoint*" $section]} continue
+    if {$open_scan_inputs && [string match */SI $name]} continue
+    lappend open "unconstrained endpoint $name"
+  }
+  stage_log $stage "check_setup: [llength $open] open items"
+  foreach line [lrange $open 0 19] { stage_log $stage "  $line" }
+  if {[llength $open]} { stage_fail $stage "constraints leave paths open" }
+}
+
+proc check_macros {stage master} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    incr count
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { stage_fail $stage "[$inst getName] is not fixed" }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      stage_fail $stage "[$inst getName] leaves the die"
+    }
+    lassign [$inst getLocation] x y
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    if {$grid > 0 && ($x % $grid || $y % $grid)} { stage_fail $stage "[$inst getName] is off the manufacturing grid" }
+  }
+  if {$count != 16} { stage_fail $stage "$count $master instances, expected 16" }
+}
+
+# Before legal placement the grid is checked as at the floorplan, since cells sit off the rails
+proc check_supplies {stage {legal 1}} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        incr open
+        if {$open <= 10} { stage_log $stage "open supply: [$inst getName]/[[$iterm getMTerm] getName]" }
+      }
+    }
+  }
+  if {$open} { stage_fail $stage "$open supply pins are not on a supply net" }
+  foreach net {VDD VSS} {
+    set options [expr {$legal ? {} : {-floorplanning}}]
+    if {[catch {check_power_grid -net $net {*}$options -error_file $::build_dir/reports/$stage.$net.grid.rpt} message]} {
+      stage_fail $stage "$net grid: $message"
+    }
+  }
+}

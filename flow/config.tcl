@@ -1,0 +1,59 @@
+# Tarweed-RF layout settings
+
+set design tarweed_rf
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+set synth_netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "build/syn/synth.v"}]
+set flow_sdc constraints/flow.sdc
+
+# Kit views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/fakeregfile_128x64.lef]
+set slow_libs {}
+foreach flavour {LVT SLVT} {
+  lappend slow_libs \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+}
+lappend slow_libs $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDFL* ICG*}
+
+# Floorplan
+set site asap7sc7p5t
+set utilization 0.48
+set max_aspect_ratio 1.25
+set core_margin 1.08
+set macro_master fakeregfile_128x64
+# Macros sit on a 2.16 um grid, a whole number of rows (0.27) and of M4 tracks (0.048), so their pins
+# land on tracks.
+set macro_grid 2.16
+set macro_halo 2.0
+set channel_shares {14 20 20 20 14}
+set south_share 0.5
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tap_reach 30.0
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid
+set supply_volts 0.7
+set macro_power_mw 2.0
+set drop_limit_pct 3.0
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# Placement
+set place_density 0.60
+set slvt_share_limit 0.28
+set threads [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]

@@ -1,0 +1,72 @@
+# Placement with timing repair at the slow corner, then legal placement and the DEF
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+set stage repair
+file delete $build_dir/reports/$stage.txt
+read_db $build_dir/5_scan_stitch.odb
+set block [ord::get_db_block]
+read_sdc $flow_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Electrical repair first: slew, capacitance and fan-out, which also builds the scan_en tree.
+set_max_fanout 24 [current_design]
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+optimize_mirroring
+global_connect
+
+# Results
+estimate_parasitics -placement
+with_output_to_variable setup_report { report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 }
+with_output_to_variable hold_report { report_checks -path_delay min -group_path_count 5 -digits 1 }
+set report [open $build_dir/reports/repair_paths.rpt w]
+puts $report $setup_report
+puts $report $hold_report
+close $report
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set whs [sta::time_sta_ui [sta::worst_slack_cmd min]]
+stage_log $stage [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $wns $tns $whs]
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Threshold mix: SLVT cells against all standard cells but taps
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || $master eq $tap_cell} continue
+  incr cells
+  if {[string match *_SL $master]} { incr slvt }
+}
+stage_log $stage [format "cells: %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+if {$slvt > $slvt_share_limit * $cells} { stage_fail $stage "SLVT share over [expr {100 * $slvt_share_limit}]%" }
+
+check_placement -verbose
+check_macros $stage $macro_master
+check_supplies $stage
+check_constraints $stage
+
+write_db $build_dir/6_placed.odb
+write_def $build_dir/placed.def
+write_verilog $build_dir/placed.v
+
+# Netlist for the equivalence check: the scan outputs and the taps go
+foreach bterm [$block getBTerms] {
+  if {[string match "scan_out*" [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
+}
+write_verilog -remove_cells $tap_cell $build_dir/placed_for_equivalence.v
+stage_log $stage "placed design written"
