@@ -167,10 +167,25 @@ Scalar file size
 The requirements name the scalar file as the size driver (48 to 96 entries,
 64 planned). Each entry is a usable scalar register. After the first
 synthesis the entry count is set within that range to come nearest the
-planned 50,000 cells, and the figures of that synthesis are recorded in
-``runs/``. The index is the 8-bit sum of the 7-bit base and the 6-bit
-register, compared against ``SCALAR_ENTRIES``, so it never wraps into another
-wave's entries.
+planned 50,000 cells.
+
+==================  =======  =========  =======================================
+``SCALAR_ENTRIES``  Cells    Registers  Cell and macro area
+==================  =======  =========  =======================================
+64 (planned)        26,838   8,160      8,808 um2
+96 (chosen)         30,377   9,184      9,441 um2
+==================  =======  =========  =======================================
+
+Both counts come from synthesis at the slow corner (runs 1 and 2 in
+``runs/``). Even the largest scalar file leaves the block well short of
+50,000 cells, so we take 96 entries and correct the planned size to about
+30,000 cells after synthesis and 34,000 after placement, with scan flops and
+repair buffers. Nothing is added to reach the old figure. Each extra entry
+costs about 32 cells of storage and 100 of read multiplexing.
+
+The index is the 8-bit sum of the 7-bit base and the 6-bit register,
+compared against ``SCALAR_ENTRIES``, so it never wraps into another wave's
+entries.
 
 Floorplan
 ---------
@@ -231,7 +246,21 @@ Area and outline
 The sixteen macros take 16 x 8.36 x 33.6 = 4,494 um2. The outline is set
 from the first synthesis at 48% utilisation (standard cells, taps and macros
 over the core area) and an aspect ratio of at most 1.25, and it is frozen at
-RTL freeze. The figures are in ``runs/``.
+RTL freeze.
+
+=========  ===================  =====================================
+Item       Size                 Notes
+=========  ===================  =====================================
+core       154.872 x 130.140 um  20,155 um2, aspect ratio 1.19
+die        157.032 x 132.300 um  1.08 um margin on each side
+macros     4,494 um2
+cells      5,038 um2            after synthesis, with 135 um2 of taps
+=========  ===================  =====================================
+
+That is 47.8% at the floorplan. Scan flops, repair and hold buffers bring it
+to 52.5% after placement (run 3). The width comes from the macro band, whose
+four columns and five channels need about 155 um, and the height follows from
+the utilisation.
 
 Power
 -----

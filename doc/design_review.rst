@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and got only the requirements and the plan. Each finding below came with a
+failing case worked through the plan. The plan was then fixed, and every
+finding is covered by a testbench run or a flow run. Bench runs are named by
+their plusargs in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A uniform operation in word 0 writes ``s10`` and word 1 reads ``s10``.
+       With an interlock, word 1 waited until the write landed, its operands
+       left eight cycles after issue, and a loop counter in every word cut
+       issue to one word in three.
+     - high
+     - No interlock. The uniform result register is forwarded to readers
+       served one and two cycles later, and the file serves from three on.
+     - bench ``test=scalar_conflicts`` (distances 1, 2 and 3, uniform to
+       uniform and uniform to vector, six-cycle latency and one word per
+       clock asserted), ``test=workload``
+   * - 2
+     - ``issue_ready`` is 1 when ``rst_n`` falls in cycle n. The logic was
+       reset at edge n+1 while the scheduler saw valid and ready at that
+       edge, so a word was taken and lost.
+     - high
+     - The logic takes its reset one register behind the synchroniser, and
+       ``issue_ready`` is cleared from the synchroniser's output at the same
+       edge, so it is 0 in every cycle whose closing edge resets the logic.
+     - bench ``test=core_reset`` (reset in every phase of traffic with
+       ``issue_valid`` high, no transfer counted at an edge that resets the
+       logic)
+   * - 3
+     - A writeback presented in cycle n-1 sat in write stage 1 when a core
+       reset emptied the pipeline at edge n+1, so it was lost, although the
+       port has no ready and the ordering rule promises it.
+     - medium
+     - Only the capture into write stage 1 is gated by the reset, and the
+       later stages drain. The scalar index is computed at capture. The
+       specification names the first ignored and first accepted edge.
+     - bench ``test=core_reset`` (vector and scalar writebacks in the three
+       cycles before the reset and the first cycles after release)
+   * - 4
+     - A one-cycle core reset cleared the acknowledge while the ring,
+       sampling every 10 ns, missed it and kept the request high, so the core
+       replayed the write or the ring waited forever. A request made just
+       after the reset was accepted while the core was in reset.
+     - medium
+     - The core keeps an in-reset flag that clears only once it sees the
+       request low. The ring synchronises it, cancels an open request with a
+       refusal, and counts a request as done only after the acknowledge. The
+       core ignores a request that was high when its reset ended.
+     - bench ``test=core_reset`` and ``test=ring_reset`` (a one-cycle core
+       reset and a ring reset in each phase of the handshake, base pointers
+       and fetch status checked)
+   * - 5
+     - The macros alone draw 32 mW, about 3 W/mm2 in the macro band. A grid
+       without M7 straps, fed at one point per bump on a 50 um pitch, reads
+       about 3.5% of drop, over the 3% limit.
+     - high (estimate)
+     - Straps on every layer from M5 to M9, M5 over the macros, and feed
+       points across each 16 um bump pad on the M9 straps. The drop is
+       analysed on the floorplan's grid before placement.
+     - flow stage ``pdn`` (drop on the floorplan grid with the macros at
+       2.0 mW), then the sign-off ``ir`` check
+   * - 6
+     - Word 0 has two sources in bank 0 and word 1 reads banks 1 to 3. Word 1
+       waited in the issue stage, so the two collectors never held two
+       operations at once.
+     - medium
+     - The arbiter serves both words of the issue stage. The younger word
+       takes the banks that the older leaves idle for its vector sources and
+       collects in the other collector. Its scalar reads and uniform
+       operation wait until it is the older word.
+     - bench ``test=bank_conflicts`` (the younger word finishes collecting
+       first, issue order and cycle counts checked against the model)
+   * - 7
+     - A read delayed by a bank conflict met, at the same edge, a writeback of
+       that row presented after the operation's issue. Forwarding covered
+       only a writeback in the issue cycle, so the macro's unknown bits
+       reached the operand bus.
+     - low
+     - Forwarding covers every same-edge read and write of one row. A
+       writeback to a source presented after issue and before the operands
+       leave may or may not be seen, source by source.
+     - bench ``test=forwarding`` (directed case and random traffic in that
+       window)
+   * - 8
+     - Setting ``SCALAR_ENTRIES`` to come nearest 50,000 cells always picks 96,
+       which looked like adding logic to reach a size. An index of base 127
+       plus register 63 could wrap.
+     - medium
+     - The sizing rule stays, because the requirements name the scalar
+       entries as the size driver with 48 to 96 accepted, and each entry is a
+       usable register. The index is an 8-bit sum compared against
+       ``SCALAR_ENTRIES``, so it never wraps.
+     - bench ``test=random`` runs (out-of-range reads and writes at the chosen
+       size)
+
+Checked and found sound in the same review: the port budget arithmetic, the
+bank-and-row mapping, the macro's timing figures against its Liberty, the
+issue word's field count, the pin counts against the edges, write forwarding
+at the meeting edge, scan chains kept within one clock domain, and the ECO's
+size against its 300-cell limit.
