@@ -24,7 +24,9 @@ module rf_ring_access #(
 
     wire request_seen;
 
-    sync_cell u_sync_request (
+    // Reads as requesting through and just after a reset, so in_reset clears only on a
+    // request that the synchroniser has really seen low.
+    sync_cell #(.RESET_VALUE(1'b1)) u_sync_request (
         .clk   (clk),
         .reset (reset),
         .d     (request),
