@@ -106,8 +106,8 @@ Bits          Field           Meaning
 The source fields of source 0 are bits 11:4, of source 1 bits 19:12, of
 source 2 bits 27:20. Source fields and the uniform fields are ignored when
 their part is not valid, and ``src_scalar`` and ``src_reg`` are ignored when
-``src_valid`` is 0. A word with neither part valid is taken and has no
-effect.
+``src_valid`` is 0. A word with neither part valid is taken, passes through
+the issue stage like any other word, and has no other effect.
 
 Uniform operations
 ~~~~~~~~~~~~~~~~~~
@@ -401,7 +401,9 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through a
 two-stage synchroniser on their own clock. A reset of one domain leaves the
-other running.
+other running. At power-up both must be applied, and ``ring_rst_n`` must have
+been low for at least three ``ring_clk`` edges before ``rst_n`` is released,
+so that the core finds a defined request from the ring node.
 
 Core reset
 ~~~~~~~~~~
