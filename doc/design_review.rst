@@ -24,7 +24,7 @@ their plusargs in ``design.json``.
      - high
      - No interlock. The uniform result register is forwarded to readers
        served one and two cycles later, and the file serves from three on.
-     - bench ``test=scalar_conflicts`` (distances 1, 2 and 3, uniform to
+     - bench ``test=scalar`` (distances 1, 2 and 3, uniform to
        uniform and uniform to vector, six-cycle latency and one word per
        clock asserted), ``test=workload``
    * - 2
@@ -60,7 +60,8 @@ their plusargs in ``design.json``.
        core ignores a request that was high when its reset ended.
      - bench ``test=core_reset`` and ``test=ring_reset`` (a one-cycle core
        reset and a ring reset in each phase of the handshake, base pointers
-       and fetch status checked)
+       and fetch status checked), ``test=stress`` (random resets of both
+       domains under traffic)
    * - 5
      - The macros alone draw 32 mW, about 3 W/mm2 in the macro band. A grid
        without M7 straps, fed at one point per bump on a 50 um pitch, reads
@@ -80,7 +81,7 @@ their plusargs in ``design.json``.
        takes the banks that the older leaves idle for its vector sources and
        collects in the other collector. Its scalar reads and uniform
        operation wait until it is the older word.
-     - bench ``test=bank_conflicts`` (the younger word finishes collecting
+     - bench ``test=bank`` (the younger word finishes collecting
        first, issue order and cycle counts checked against the model)
    * - 7
      - A read delayed by a bank conflict met, at the same edge, a writeback of
@@ -91,7 +92,7 @@ their plusargs in ``design.json``.
      - Forwarding covers every same-edge read and write of one row. A
        writeback to a source presented after issue and before the operands
        leave may or may not be seen, source by source.
-     - bench ``test=forwarding`` (directed case and random traffic in that
+     - bench ``test=forward`` (directed case and random traffic in that
        window)
    * - 8
      - Setting ``SCALAR_ENTRIES`` to come nearest 50,000 cells always picks 96,
@@ -102,8 +103,8 @@ their plusargs in ``design.json``.
        entries as the size driver with 48 to 96 accepted, and each entry is a
        usable register. The index is an 8-bit sum compared against
        ``SCALAR_ENTRIES``, so it never wraps.
-     - bench ``test=random`` runs (out-of-range reads and writes at the chosen
-       size)
+     - bench ``test=range`` (out-of-range reads and writes at the chosen
+       size, bases near the top) and ``test=random`` on two seeds
 
 Checked and found sound in the same review: the port budget arithmetic, the
 bank-and-row mapping, the macro's timing figures against its Liberty, the
