@@ -8,10 +8,12 @@ SYN := $(BUILD)/syn
 PNR := $(BUILD)/pnr
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_SDC := constraints/func.sdc
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SDC_FILES := constraints/tarweed_rf.sdc constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 FLOW_COMMON := flow/config.tcl flow/setup.tcl
 
-.PHONY: all synth floorplan pdn scan_swap place scan_stitch repair check_floorplan image equivalence clean FORCE
+.PHONY: all image_final congestion_map synth floorplan pdn scan_swap place scan_stitch repair cts global_route route final gds figures signoff check_floorplan check_final image equivalence clean FORCE
 all: $(PNR)/placed.def check_floorplan
 
 # Content stamps. A stamp holds the hashes of a stage's inputs and is rewritten only when they
@@ -65,24 +67,103 @@ $(PNR)/repair.stamp: $(PNR)/5_scan_stitch.odb flow/repair.tcl flow/checks.tcl $(
 $(PNR)/6_placed.odb $(PNR)/placed.def &: $(PNR)/repair.stamp
 	$(call layout,flow/repair.tcl)
 
+$(PNR)/cts.stamp: $(PNR)/6_placed.odb flow/cts.tcl flow/checks.tcl scripts/clock_tree_report.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(stamp)
+$(PNR)/7_cts.odb: $(PNR)/cts.stamp
+	$(call layout,flow/cts.tcl)
+
+$(PNR)/global_route.stamp: $(PNR)/7_cts.odb flow/global_route.tcl flow/checks.tcl scripts/clock_tree_report.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(stamp)
+$(PNR)/8_global_route.odb: $(PNR)/global_route.stamp
+	$(call layout,flow/global_route.tcl)
+
+$(PNR)/route.stamp: $(PNR)/8_global_route.odb flow/route.tcl flow/checks.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(stamp)
+$(PNR)/9_route.odb: $(PNR)/route.stamp
+	$(call layout,flow/route.tcl)
+
+$(PNR)/final.stamp: $(PNR)/9_route.odb flow/final.tcl flow/checks.tcl scripts/clock_tree_report.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(stamp)
+$(PNR)/10_final.odb $(PNR)/final.def $(PNR)/final.v &: $(PNR)/final.stamp
+	$(call layout,flow/final.tcl)
+
+# GDS: the final DEF streamed with the platform's layer map, the cells' layouts merged, the macros
+# left as black boxes
+MERGE_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
+MERGE_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+$(PNR)/gds.stamp: $(PNR)/final.def flow/merge_gds.py FORCE
+	$(stamp)
+$(PNR)/final.gds: $(PNR)/gds.stamp
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(PNR)/final.def --top $(DESIGN) --platform $(PLATFORM_DIR) \
+		$(addprefix --lef ,$(MERGE_LEFS)) $(addprefix --gds ,$(MERGE_GDS)) --black-box fakeregfile_128x64 \
+		--out $@ > $(PNR)/logs/merge_gds.log 2>&1 || { tail -20 $(PNR)/logs/merge_gds.log; exit 1; }
+	@tail -1 $(PNR)/logs/merge_gds.log
+
 floorplan: $(PNR)/1_floorplan.odb
 pdn: $(PNR)/2_pdn.odb
 scan_swap: $(PNR)/3_scan.odb
 place: $(PNR)/4_global_place.odb
 scan_stitch: $(PNR)/5_scan_stitch.odb
 repair: $(PNR)/placed.def
+cts: $(PNR)/7_cts.odb
+global_route: $(PNR)/8_global_route.odb
+route: $(PNR)/9_route.odb
+final: $(PNR)/final.def
+gds: $(PNR)/final.gds
 
 # Floorplan and scan targets held against the placed design
 check_floorplan: $(PNR)/placed.def
 	python3 scripts/check_floorplan --def $(PNR)/placed.def --config flow/config.tcl --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
-# Picture of the placed design
+# Floorplan and scan targets held against the final layout too
+check_final: $(PNR)/final.def
+	python3 scripts/check_floorplan --def $(PNR)/final.def --config flow/config.tcl --lef-dir $(PLATFORM_DIR)/lef
+
+# Utilization, aspect ratio, threshold mix, skew and insertion delay of the final layout
+figures: $(PNR)/final.def
+	openroad -exit -no_splash -threads $(PNR_THREADS) scripts/final_figures.tcl > $(PNR)/logs/figures.log 2>&1 \
+		|| { tail -20 $(PNR)/logs/figures.log; exit 1; }
+	@sed -n '/^figure/,$$p' $(PNR)/logs/figures.log
+
+# Pictures of the placed and the final design
 image: $(PNR)/placed.def
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(PNR_THREADS) scripts/save_image.tcl > $(PNR)/logs/image.log 2>&1
+image_final: $(PNR)/final.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=final openroad -exit -no_splash -threads $(PNR_THREADS) scripts/save_image.tcl \
+		> $(PNR)/logs/image_final.log 2>&1
+
+# Congestion map of the global route, drawn from the heat map's bins
+congestion_map: $(PNR)/8_global_route.odb
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -threads $(PNR_THREADS) scripts/congestion_map.tcl \
+		> $(PNR)/logs/congestion_map.log 2>&1 || { tail -20 $(PNR)/logs/congestion_map.log; exit 1; }
+	python3 scripts/congestion_png.py $(PNR)/reports/congestion_map.csv $(PNR)/congestion.png --scale 3
+
+# Sign-off of the whole block from the sources, with the project's own checks first
+SIGNOFF_JOBS ?= 4
+signoff: $(PNR)/final.gds check_floorplan check_final figures
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
 
 # Placed netlist against the RTL, scan_en held low and the scan outputs left out
 equivalence: $(PNR)/placed.def
 	$(call equivalence_check,$(BUILD)/eq)
+
+# Netlist simulations: scan shift through every chain, and no unknown control output after reset.
+# Both read the layout's outputs as they are and never rebuild them. NETLIST=build/pnr/final.v
+# runs them on the final netlist.
+include tools/netsim.mk
+NETLIST ?= $(PNR)/placed.v
+.PHONY: scan-sim xcheck
+scan-sim:
+	tests/run_netsim scan $(NETLIST) $(PNR)/reports/scan_stitch.txt
+xcheck:
+	tests/run_netsim xcheck $(NETLIST)
+
+# Checks of every landing: the sign-off's function checks, the flow through placement, equivalence,
+# the early sign-off run, the floorplan case and the netlist simulations
+.PHONY: ci
+ci:
+	tests/run_ci
 
 clean:
 	rm -rf $(SYN) $(PNR) $(BUILD)/eq

@@ -62,3 +62,46 @@ proc check_supplies {stage {legal 1}} {
     }
   }
 }
+
+# Threshold mix: SLVT cells against all standard cells but taps and fill
+proc check_threshold_mix {stage} {
+  global tap_cell slvt_share_limit
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] eq $tap_cell || [$master isFiller]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+  }
+  stage_log $stage [format "cells: %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+  if {$slvt > $slvt_share_limit * $cells} { stage_fail $stage "SLVT share over [expr {100 * $slvt_share_limit}]%" }
+}
+
+# A high-fanout input reaches its loads through a buffer tree of at most limit loads a net
+proc check_buffer_tree {stage port limit} {
+  set block [ord::get_db_block]
+  set nets [list [$block findNet $port]]
+  set buffers 0
+  set widest 0
+  set sinks 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        incr buffers
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        incr sinks
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  stage_log $stage "$port tree: $buffers buffers, $sinks loads, at most $widest loads a net"
+  if {$widest > $limit} { stage_fail $stage "$port drives $widest loads on one net" }
+}

@@ -12,16 +12,20 @@ set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $platform_dir/lef/fakeregfile_128x64.lef]
-set slow_libs {}
-foreach flavour {LVT SLVT} {
-  lappend slow_libs \
-    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz \
-    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
-    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz \
-    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz \
-    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+# The macro has a typical view only, which serves both corners.
+foreach {corner tag} {slow SS fast FF} {
+  set libs {}
+  foreach flavour {LVT SLVT} {
+    lappend libs \
+      $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz \
+      $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz \
+      $platform_dir/lib/NLDM/asap7sc7p5t_AO_${flavour}_${tag}_nldm_211120.lib.gz \
+      $platform_dir/lib/NLDM/asap7sc7p5t_OA_${flavour}_${tag}_nldm_211120.lib.gz \
+      $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+  }
+  lappend libs $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+  set ${corner}_libs $libs
 }
-lappend slow_libs $platform_dir/lib/NLDM/fakeregfile_128x64.lib
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDFL* ICG*}
 
 # Floorplan
@@ -45,6 +49,19 @@ set pin_layer_horizontal M4
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set pin_via_keepout 0.2
+
+# Clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The builder keeps part of its skew limit back for routing, so 15 ps here leaves the registers
+# within about 16 ps of each other once routed.
+set clock_skew_limit 15
+set macro_delay_buffer BUFx4_ASAP7_75t_L
+set macro_clock_lead 60
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Power grid
 set supply_volts 0.7
@@ -56,4 +73,10 @@ set bump_pad 16.0
 # Placement
 set place_density 0.60
 set slvt_share_limit 0.28
+
+# Repair
+set max_fanout 24
+set hold_margin 5
+
+# Threads
 set threads [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]

@@ -1,37 +1,152 @@
-# Clock tree on the placed design, then port budgets against the built tree and repair
+# Clock trees, the macros' early branch, port budgets against the built tree, and repair at both corners
 
+set timing_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] .. scripts clock_tree_report.tcl]
 set stage cts
 file delete $build_dir/reports/$stage.txt
 read_db $build_dir/6_placed.odb
+set block [ord::get_db_block]
 read_sdc $flow_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Clock wires go on M5, which has about a third of the resistance the kit's estimate assumes.
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable
-detailed_placement
+# The macros' clock pins leave the net while the tree is built. The builder would balance them
+# against the flip-flops, and the 50 ps hold of their inputs would then take hundreds of buffers.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  lappend macros $inst
+  foreach name {rclk wclk} {
+    set iterm [$inst findITerm $name]
+    if {[[$iterm getNet] getName] ne "clk"} { stage_fail $stage "[$inst getName]/$name is not on clk" }
+    $iterm disconnect
+  }
+}
 
-# Port delays now count from the tree's mean arrival
+# Trees
+# Clock wires go on M5, which has under half the resistance of the kit's clock estimate.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters -max_skew $clock_skew_limit
+
+# A clock of few registers can be left without a tree
+foreach port {clk ring_clk} {
+  set net [$block findNet $port]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} { incr direct }
+  }
+  if {$direct} {
+    insert_buffer -net $port -buffer_cell $clock_root_buffer -buffer_name ${port}_root -net_name ${port}_root
+    stage_log $stage "$port drove $direct registers directly, root buffer added"
+  }
+}
+
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold
-detailed_placement
-global_connect
 
-set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set whs [sta::time_sta_ui [sta::worst_slack_cmd min]]
-stage_log $stage [format "after the tree: setup WNS %.1f ps, hold WNS %.1f ps" $wns $whs]
-report_clock_skew
+# Macro branch: its own balanced tree from the clock pin, with delay cells ahead of it until the
+# macros lead the flip-flops that drive them by macro_clock_lead. Its root cell sits beside the
+# tree's first buffer and adds one pin to the port net, which shifts every register alike.
+set clock_net [$block findNet clk]
+set first_buffer [[lindex [$clock_net getITerms] 0] getInst]
+lassign [$first_buffer getLocation] root_x root_y
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] macro_clock_root]
+set macro_clock [odb::dbNet_create $block macro_clock]
+$macro_clock setSigType CLOCK
+[$root findITerm A] connect $clock_net
+[$root findITerm Y] connect $macro_clock
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+foreach inst $macros {
+  foreach name {rclk wclk} { [$inst findITerm $name] connect $macro_clock }
+}
+detailed_placement
+clock_tree_synthesis -clk_nets macro_clock -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters -max_skew $clock_skew_limit
+estimate_parasitics -placement
+
+proc mean_macro_lead {} {
+  global build_dir macro_master
+  set leads [report_macro_clock_lead $build_dir/reports/macro_clock_cts.txt slow $macro_master clk]
+  expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}
+}
+
+# A chain of count delay cells between the clock net and the branch's root cell
+proc build_delay_chain {count} {
+  global block root clock_net root_x root_y macro_delay_buffer
+  foreach inst [$block getInsts] {
+    if {[string match macro_clock_delay_* [$inst getName]]} { odb::dbInst_destroy $inst }
+  }
+  foreach net [$block getNets] {
+    if {[string match macro_clock_delayed_* [$net getName]]} { odb::dbNet_destroy $net }
+  }
+  set source $clock_net
+  for {set index 0} {$index < $count} {incr index} {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $macro_delay_buffer] macro_clock_delay_$index]
+    set net [odb::dbNet_create $block macro_clock_delayed_$index]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $source
+    [$cell findITerm Y] connect $net
+    $cell setLocation $root_x $root_y
+    $cell setPlacementStatus PLACED
+    set source $net
+  }
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect $source
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set leads [list [mean_macro_lead]]
+while {[lindex $leads end] > $macro_clock_lead && [llength $leads] < 8} {
+  build_delay_chain [llength $leads]
+  lappend leads [mean_macro_lead]
+}
+set best 0
+for {set count 1} {$count < [llength $leads]} {incr count} {
+  if {abs([lindex $leads $count] - $macro_clock_lead) < abs([lindex $leads $best] - $macro_clock_lead)} { set best $count }
+}
+build_delay_chain $best
+stage_log $stage [format "macro clock branch: %d delay cells, mean lead %.1f ps (by count: %s)" $best [mean_macro_lead] \
+  [join [lmap lead $leads { format %.1f $lead }] ", "]]
+
+# Skew and insertion delay as built
+report_clock_tree $build_dir/reports/clock_tree_cts.txt {slow fast}
+set leads [report_macro_clock_lead $build_dir/reports/macro_clock_cts.txt slow $macro_master clk]
+stage_log $stage [format "macro clock lead at the slow corner: %.1f to %.1f ps" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+
+# Repair: setup at the slow corner, hold at both
+stage_log $stage "before repair: [slack_summary]"
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+global_connect
+estimate_parasitics -placement
+
+# Results
+stage_log $stage "after the tree: [slack_summary]"
+foreach row [report_clock_tree $build_dir/reports/clock_tree_cts.txt {slow fast}] {
+  lassign $row clock scene flops first last mean skew late
+  stage_log $stage [format "clock %s at %s: %d flops, insertion %.1f ps, skew %.1f ps" $clock $scene $flops $mean $skew]
+}
+with_output_to_variable setup_report { report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 }
+with_output_to_variable hold_report { report_checks -path_delay min -group_path_count 5 -digits 1 }
+set report [open $build_dir/reports/cts_paths.rpt w]
+puts $report $setup_report
+puts $report $hold_report
+close $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_threshold_mix $stage
+check_buffer_tree $stage scan_en $max_fanout
+
 check_placement -verbose
+check_macros $stage $macro_master
 check_supplies $stage
 check_constraints $stage
 
 write_db $build_dir/7_cts.odb
-write_def $build_dir/cts.def
+stage_log $stage "clock tree written"

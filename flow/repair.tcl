@@ -16,14 +16,17 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# Each switching port gets a buffer of its own at its pin.
+buffer_ports -inputs -outputs
+
 # Electrical repair first: slew, capacitance and fan-out, which also builds the scan_en tree.
-set_max_fanout 24 [current_design]
+set_max_fanout $max_fanout [current_design]
 repair_design
 detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 global_connect
@@ -43,18 +46,7 @@ stage_log $stage [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $wns
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Threshold mix: SLVT cells against all standard cells but taps
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || $master eq $tap_cell} continue
-  incr cells
-  if {[string match *_SL $master]} { incr slvt }
-}
-stage_log $stage [format "cells: %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
-if {$slvt > $slvt_share_limit * $cells} { stage_fail $stage "SLVT share over [expr {100 * $slvt_share_limit}]%" }
-
+check_threshold_mix $stage
 check_placement -verbose
 check_macros $stage $macro_master
 check_supplies $stage

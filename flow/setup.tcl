@@ -20,4 +20,25 @@ proc stage_fail {stage text} {
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
-foreach lib $slow_libs { read_liberty $lib }
+# Stages from the clock tree on time both corners; earlier ones the slow corner alone
+if {[info exists timing_corners]} {
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    foreach lib [set ${corner}_libs] { read_liberty -corner $corner $lib }
+  }
+} else {
+  foreach lib $slow_libs { read_liberty $lib }
+}
+
+# Setup at the slow corner, hold at each corner, in ps
+proc slack_summary {} {
+  set scenes [lmap scene [get_scenes] { $scene name }]
+  set slow [lindex $scenes 0]
+  set text [format "setup WNS %.1f ps, TNS %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $slow] max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $slow] max]]]
+  foreach scene $scenes {
+    append text [format ", hold WNS %.1f ps at %s" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]] $scene]
+  }
+  return $text
+}
