@@ -262,6 +262,22 @@ to 52.5% after placement (run 3). The width comes from the macro band, whose
 four columns and five channels need about 155 um, and the height follows from
 the utilisation.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 0455c5d, the last commit that changed ``rtl/``,
+after the whole sign-off of run 5 called for no RTL change. The outline is
+frozen with it:
+
+=====  ==========================  ===============
+Item   Width x height              Origin
+=====  ==========================  ===============
+die    157.032 x 132.300 um        (0, 0)
+core   154.872 x 130.140 um        (1.08, 1.08) um
+=====  ==========================  ===============
+
+A later RTL change needs a reason from a report, a review or a failing test.
+
 Power
 -----
 

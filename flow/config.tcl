@@ -33,6 +33,9 @@ set site asap7sc7p5t
 set utilization 0.48
 set max_aspect_ratio 1.25
 set core_margin 1.08
+# Core outline frozen at RTL freeze (width, height in um). It was derived from the first synthesis
+# at 48% utilisation; the floorplan now keeps it and only reports the utilisation.
+set frozen_core {154.872 130.140}
 set macro_master fakeregfile_128x64
 # Macros sit on a 2.16 um grid, a whole number of rows (0.27) and of M4 tracks (0.048), so their pins
 # land on tracks.

@@ -65,6 +65,9 @@ set least_width [expr {8 * $macro_width + [tcl::mathop::+ {*}$channel_shares]}]
 set widest [expr {sqrt($core_area * $max_aspect_ratio)}]
 set core_width [snap_down [expr {max(sqrt($core_area), min($least_width, $widest))}] $site_width]
 set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+}
 set aspect [expr {max($core_width / $core_height, $core_height / $core_width)}]
 if {$aspect > $max_aspect_ratio} { stage_fail $stage "aspect ratio $aspect over $max_aspect_ratio" }
 set die_width [expr {$core_width + 2 * $core_margin}]

@@ -53,3 +53,25 @@ macros. The records beside this file give the cause and the fix.
      - 33,932
      - n/a
      - ``r03_first_placement.rst``
+   * - 4
+     - b1106fc
+     - clock tree, routing, fill, GDS
+     - +201 (extracted)
+     - 0
+     - +14 SS, +5.8 FF
+     - 0
+     - 0
+     - 40,160
+     - 6,582
+     - ``r04_clock_tree_and_route.rst``
+   * - 5
+     - b1106fc
+     - whole sign-off, FAIL on ``ir`` (VSS 3.64%) and ``record``
+     - +198
+     - 0
+     - +21 SS, +5.1 FF
+     - 0
+     - 0 (DRC 0)
+     - 40,160
+     - 6,582
+     - ``r05_first_signoff.rst``
