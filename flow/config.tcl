@@ -68,7 +68,10 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 
 # Power grid
 set supply_volts 0.7
-set macro_power_mw 2.0
+# Drop analysis load: each macro at its Liberty internal power at 850 MHz (4.7 mW) plus the
+# specification's 2.0 mW, and the standard cells at their sign-off total
+set macro_power_mw 6.7
+set cell_power_mw 17.0
 set drop_limit_pct 3.0
 set bump_pitch 50.0
 set bump_pad 16.0
