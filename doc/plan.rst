@@ -283,13 +283,39 @@ Power
 
 Rails are on M1 and M2. Straps alternate in direction on M5, M6, M7, M8 and
 M9, with M5 straps over each macro's M4 supply stripes, so that every layer
-pair is joined. The M9 straps are the block's supply pins. The macros alone
-draw 32 mW (2.0 mW each), about 3 W/mm2 in the macro band. We assume the
+pair is joined. The M9 straps are the block's supply pins. We assume the
 chip's bumps on a 50 um pitch for each rail, VDD and VSS offset by half a
 pitch, each with a 16 um pad, and sign-off feeds each rail at points on the
-M9 straps under those pads. The drop limit is 3% per rail. The drop is
-analysed on the floorplan's grid with the macro load before placement,
-because the grid is frozen for the ECO.
+M9 straps under those pads (three points across each pad). The drop limit is
+3% per rail (21 mV at 0.7 V).
+
+======  ===============  ==============  ==============================================
+Layer   Width            Pitch           Role
+======  ===============  ==============  ==============================================
+M1, M2  0.018 um         every row       rails
+M5      0.12 um          5.4 um          core, vertical
+M5      0.12 um          1.08 um         over each macro, on its M4 supply stripes
+M6      0.416 um         2.7 um          horizontal, carries current along the rows
+M7      0.544 um         2.7 um          vertical, joins M6 to M8 over the macros
+M8      1.7 um           5.4 um          horizontal, power only
+M9      1.7 um           5.4 um          vertical, power only, the block's supply pins
+======  ===============  ==============  ==============================================
+
+The specification counts each macro at 2.0 mW, 32 mW in all. Sign-off adds
+that figure to the power that the macro's Liberty gives at 850 MHz, so it
+counts about 6.7 mW a macro and 107.6 mW for the sixteen, against about
+17 mW of standard cells. We size the grid for that larger load. The worst
+point is macro column 0, about 30 um west of its nearest VSS bumps, where
+the current runs west on M6 and M8 and climbs out of the macros through M5,
+M6 and M7. The first grid, with M6 every 5.4 um and M7 every 10.8 um, read
+3.64% there, and the grid above reads 2.09% on VSS and 1.33% on VDD (run 6).
+The straps cover about 36% of the M6 tracks and 45% of M7, and routing
+still uses only 22% of its resources.
+
+The drop is analysed on the floorplan's grid with this load before
+placement, because the grid is frozen for the ECO. That analysis reads about
+1.4 times the sign-off figure, mostly inside the macros' M4 pins, and its 3%
+limit is held against the raw figure.
 
 Clock tree
 ----------

@@ -75,3 +75,14 @@ macros. The records beside this file give the cause and the fix.
      - 40,160
      - 6,582
      - ``r05_first_signoff.rst``
+   * - 6
+     - dbe2557
+     - grid for the sign-off load, to GDS; ``ir`` passes (VSS 2.09%)
+     - +189
+     - 0
+     - +4.4 SS, +1.7 FF
+     - 0
+     - 0
+     - 39,715
+     - 6,523
+     - ``r06_power_grid.rst``
