@@ -70,8 +70,9 @@ their plusargs in ``design.json``.
      - Straps on every layer from M5 to M9, M5 over the macros, and feed
        points across each 16 um bump pad on the M9 straps. The drop is
        analysed on the floorplan's grid before placement.
-     - flow stage ``pdn`` (drop on the floorplan grid with the macros at
-       2.0 mW), then the sign-off ``ir`` check
+     - flow stage ``pdn`` (drop on the floorplan grid, with each macro at
+       its Liberty power plus 2.0 mW as sign-off counts it), then the
+       sign-off ``ir`` check (runs 5 and 6)
    * - 6
      - Word 0 has two sources in bank 0 and word 1 reads banks 1 to 3. Word 1
        waited in the issue stage, so the two collectors never held two
