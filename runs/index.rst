@@ -86,3 +86,14 @@ macros. The records beside this file give the cause and the fix.
      - 39,715
      - 6,523
      - ``r06_power_grid.rst``
+   * - 7
+     - dbe2557
+     - whole sign-off, SIGNOFF PASS, figures recorded
+     - +189
+     - 0
+     - +4.4 SS, +1.7 FF
+     - 0
+     - 0 (DRC 0)
+     - 39,715
+     - 6,523
+     - ``r07_signoff_pass.rst``
