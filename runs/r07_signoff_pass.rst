@@ -38,6 +38,17 @@ The project's own netlist checks on ``build/pnr/final.v`` of this layout::
     scan shift: PASS, 8 chains (7 x 1,297 or 1,298 flops on clk, 80 on ring_clk)
     four-state reset: PASS (issue_ready, operand_valid, ring_out_valid never unknown)
 
+The project's own figures of the same layout (``make figures``, extracted
+by the layout tool, so skew reads a little apart from sign-off's)::
+
+    utilization                  55.2 % of 20155 um2
+    aspect ratio                 1.190 (core 154.872 x 130.140 um, at most 1.25)
+    SLVT share                   0.4 % (140 cells, at most 28 %)
+    clock clk at slow            insertion 263.0 ps, skew 28.9 ps (9084 flip-flops)
+    clock clk at fast            insertion 144.8 ps, skew 18.0 ps (9084 flip-flops)
+    clock ring_clk at slow       insertion 112.3 ps, skew 2.2 ps (100 flip-flops)
+    macro clock lead at slow     39.1 to 58.0 ps
+
 Left as it is: hold margins of a few picoseconds, which the ECO must keep,
 and skew of 29 ps against the plan's aim of 30 ps (16 ps before the grid
 change moved the tree). The DRC deck ran on 45 of the die's 224 windows, as
