@@ -253,8 +253,18 @@ out-of-range index returns 0 and takes no forwarded value.
 A scalar writeback presented in cycle ``n`` is written to the file at the end
 of cycle ``n+1``. Its index uses ``base[wb_scalar_wave]`` as it is in cycle
 ``n``. When a uniform result and a scalar writeback are written to the same
-entry at the same edge, the uniform result is kept. The scheduler must avoid
-this.
+entry at the same edge, the uniform result is kept.
+
+Writes of one entry land in the order of these edges, not in the order in
+which the two ports received them. Let the word of a uniform operation be
+taken in cycle ``a``. Its service cycle ``c`` lies between ``a+1`` and
+``a+4``, the latest being a word that waits two cycles behind an older word
+with three sources in one bank and then needs a second cycle for its own
+scalar ports. A scalar writeback of the same entry presented in cycle ``a+3``
+or earlier is therefore always overwritten by the uniform result, and one
+presented in cycle ``a+7`` or later always follows it. Between those, the
+outcome depends on the stalls, which the scheduler cannot see, so it must not
+present such a writeback in cycles ``a+4`` to ``a+6``.
 
 Vector writeback
 ----------------
@@ -283,16 +293,18 @@ and before the operands leave                       each source; the scheduler m
 Vector read and write of one row at the same        the read returns the written lanes from the
 edge (any cause)                                    writeback and the others from the bank, with no
                                                     unknown bits
-Scalar writeback presented in or before the issue   the operation reads the new value
-cycle
+Scalar writeback presented in or before the issue   the operation reads the new value, unless a
+cycle                                               uniform result overwrote it (see below)
 Scalar writeback presented after the issue cycle    either value; the scheduler must avoid it
 and before the operation's scalar reads
 Uniform result, then a read by a later word at      the read gets the result, with no stall
 any distance (1, 2, 3 words or more)
 Vector part and uniform part of one word on one     the vector part reads the old value
 scalar entry
-Uniform result and scalar writeback on one entry    the uniform result is kept; the scheduler must
-at one edge                                         avoid it
+Uniform operation taken in cycle ``a``, then a      presented up to ``a+3``: the uniform result
+scalar writeback of its destination entry           is kept. From ``a+7``: the writeback is kept.
+                                                    In ``a+4`` to ``a+6``: whichever is written
+                                                    later; the scheduler must avoid it
 Two sources of one word on one register             read once, delivered to both slots
 Sources of the older and younger word in one bank   the older word is served first
 More scalar reads than three ports                  the vector part first, the uniform operation in a
@@ -399,36 +411,42 @@ packet after the request may still find it pending. The testbench polls.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through a
-two-stage synchroniser on their own clock. A reset of one domain leaves the
-other running. At power-up both must be applied, and ``ring_rst_n`` must have
-been low for at least three ``ring_clk`` edges before ``rst_n`` is released,
-so that the core finds a defined request from the ring node.
+Both resets are active low. Each goes through a synchroniser on its own
+clock: the reset pin clears two stages at once and they release it two edges
+after the pin rises, and two plain register stages behind them make the
+assertion synchronous too. Every register that takes the reset samples the
+last stage, so ``issue_ready`` and the logic behind it always change at one
+edge. A reset of one domain leaves the other running. At power-up both must be
+applied, and ``ring_rst_n`` must have been low for at least three ``ring_clk``
+edges before ``rst_n`` is released, so that the core finds a defined request
+from the ring node.
 
 Core reset
 ~~~~~~~~~~
 
 Let edge F1 be the first rising edge of ``clk`` after ``rst_n`` falls, and
-edge R1 the first at which ``rst_n`` is sampled high again. The
-synchroniser's output asserts at once and releases after edge R1 + 1. The
-logic of the core domain takes its reset from one register behind it, so it
-is reset at every edge from F1 + 1 through R1 + 2, and runs normally from edge
-R1 + 3. The ``issue_ready`` register is cleared from the synchroniser's
-output directly, one edge earlier.
+edge R1 the first at which ``rst_n`` is sampled high again. When ``rst_n``
+falls just before an edge, the assertion can be seen one edge later, so F1
+is that edge or the next one. The synchronised reset is 1 after edge F1 + 1
+and 0 again after edge R1 + 3. The logic of the core domain takes its reset
+from one register behind it, so it is reset at every edge from F1 + 3 through
+R1 + 4, and runs normally from edge R1 + 5. The ``issue_ready`` register is
+cleared from the synchronised reset directly, so it falls and rises one edge
+ahead of the logic's reset.
 
 ================================  ==============================================
 Port or state                     Behaviour
 ================================  ==============================================
-``issue_ready``                   0 after edge F1, 1 again after edge R1 + 2.
+``issue_ready``                   0 after edge F1 + 2, 1 again after edge R1 + 4.
                                   A word is never taken at an edge that resets
                                   the logic. The first word can be taken at
-                                  edge R1 + 3.
+                                  edge R1 + 5.
 issue stage, read pipeline,       emptied; every operation in flight is dropped
 collectors, operand register
 ``operand_valid``                 0 after the first edge that resets the logic
 vector and scalar writeback       ignored at every edge that resets the logic;
-                                  accepted from edge R1 + 3. A writeback taken
-                                  before the reset completes.
+                                  accepted from edge R1 + 5. A writeback taken
+                                  at edge F1 + 2 or earlier completes.
 uniform operation in flight       its write is dropped if it falls on an edge that
                                   resets the logic or later
 base pointers, counters           set to their reset values
@@ -436,20 +454,21 @@ banks, scalar file                not changed
 ring handshake                    returns to idle; an open request is refused
 ================================  ==============================================
 
-A word taken at edge F1 is dropped with all else in flight. A writeback
-taken at edge F1 completes. While ``rst_n`` is low the core reports itself in reset
-to the ring node. This stays so after the release until the core has seen the
-ring's request low, so the core never acts on a request that was raised
-before its reset ended.
+Words taken at edges F1 through F1 + 2 are dropped with all else in flight.
+While the core is in reset it reports itself in reset to the ring node. This
+stays so after the release until the core has seen the ring's request low, so
+the core never acts on a request that was raised before its reset ended.
 
 Ring reset
 ~~~~~~~~~~
 
 Let edge P1 be the first rising edge of ``ring_clk`` after ``ring_rst_n``
-falls, and Q1 the first at which ``ring_rst_n`` is sampled high again. As in
-the core, the ring node is reset at every edge from P1 + 1 through Q1 + 2. It ignores
+falls (or the next, as for the core), and Q1 the first at which
+``ring_rst_n`` is sampled high again. The ring node's open request is cleared
+at edge P1 + 2, straight from the synchronised reset, and the rest of the node
+is reset at every edge from P1 + 3 through Q1 + 4. It ignores
 ``ring_in_valid`` at those edges, drives ``ring_out_valid`` 0 after them, and
-takes packets again from edge Q1 + 3. A ring reset clears the open request and
+takes packets again from edge Q1 + 5. A ring reset clears the open request and
 the fetch status (to none). A request that has already reached the core
 still completes there, and its acknowledge is dropped. The node then refuses
 requests (status 2) until it has seen that the core is out of reset and the
