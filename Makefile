@@ -159,6 +159,51 @@ scan-sim:
 xcheck:
 	tests/run_netsim xcheck $(NETLIST)
 
+# Hand-off views for chip integration
+# The layout is read as it stands and never rebuilt from here, so its files are hashed into a stamp
+# rather than named as prerequisites. Another revision's views come from its own folders, for
+# example HANDOFF_PNR=build/eco/pnr HANDOFF_OUT=build/eco/handoff.
+HANDOFF_PNR ?= $(BUILD)/pnr
+HANDOFF_OUT ?= $(BUILD)/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_RUN = $(HANDOFF_OUT)/run
+HANDOFF_BLOCK = $(addprefix $(HANDOFF_OUT)/$(DESIGN),.lef .spef .sdc)
+HANDOFF_LIBS = $(foreach corner,slow typical fast,$(HANDOFF_OUT)/$(DESIGN)_$(corner).lib)
+HANDOFF_COPIES = $(addprefix $(HANDOFF_OUT)/$(DESIGN),.v .gds)
+
+.PHONY: handoff
+handoff: $(HANDOFF_RUN)/check.log
+
+$(HANDOFF_RUN)/inputs.stamp: flow/handoff.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(addprefix $(HANDOFF_PNR)/,10_final.odb final.v final.gds) $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# One layout session for the abstract, parasitics and constraints, then one for each corner's model
+$(HANDOFF_BLOCK) $(HANDOFF_LIBS): private PNR_THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_BLOCK): private PNR = $(HANDOFF_RUN)/block
+$(HANDOFF_BLOCK) &: $(HANDOFF_RUN)/inputs.stamp
+	export HANDOFF_STEP=block HANDOFF_PNR=$(HANDOFF_PNR) HANDOFF_OUT=$(HANDOFF_OUT); \
+		$(call layout,flow/handoff.tcl) || { rm -f $(HANDOFF_BLOCK); exit 1; }
+	@cat $(PNR)/reports/handoff.txt
+
+$(HANDOFF_OUT)/$(DESIGN)_%.lib: private PNR = $(HANDOFF_RUN)/$*
+$(HANDOFF_OUT)/$(DESIGN)_%.lib: $(HANDOFF_OUT)/$(DESIGN).spef $(HANDOFF_OUT)/$(DESIGN).sdc
+	export HANDOFF_STEP=$* HANDOFF_PNR=$(HANDOFF_PNR) HANDOFF_OUT=$(HANDOFF_OUT); \
+		$(call layout,flow/handoff.tcl) || { rm -f $@; exit 1; }
+	@cat $(PNR)/reports/handoff.txt
+
+$(HANDOFF_COPIES): $(HANDOFF_OUT)/$(DESIGN).%: $(HANDOFF_RUN)/inputs.stamp
+	cp $(HANDOFF_PNR)/final.$* $@.new
+	@test -s $@.new || { echo "$(HANDOFF_PNR)/final.$* is empty"; exit 1; }
+	@mv $@.new $@
+
+$(HANDOFF_RUN)/check.log: $(HANDOFF_BLOCK) $(HANDOFF_LIBS) $(HANDOFF_COPIES) scripts/check_handoff.tcl
+	HANDOFF_OUT=$(HANDOFF_OUT) openroad -exit -no_splash -threads 1 scripts/check_handoff.tcl > $@.new 2>&1 \
+		|| { grep -E '^(FAIL|Error|\[ERROR)' $@.new; exit 1; }
+	@mv $@.new $@
+	@grep '^check' $@
+
 # Checks of every landing: the sign-off's function checks, the flow through placement, equivalence,
 # the early sign-off run, the floorplan case and the netlist simulations
 .PHONY: ci
