@@ -12,11 +12,13 @@ synthesize = SYNTH_TOP=$(1) SYNTH_SOURCES=$(2) SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYN
 	$(SYNTHESIS) --run-record $(4)/run_record.json tools/synth.tcl > $(4)/synth.log 2>&1 \
 	|| { tail -30 $(4)/synth.log; exit 1; }
 
-# Layout stages: one session a script, log checked for unmatched constraints
+# Layout stages: one session a script, log checked for unmatched constraints. layout_at runs a
+# script in another layout folder with another netlist (the ECO revision).
 LAYOUT = laypnr -exit -no_splash -threads $(PNR_THREADS)
-layout = mkdir -p $(PNR)/logs && PNR_DIR=$(PNR) PNR_THREADS=$(PNR_THREADS) SYNTH_NETLIST=$(SYN)/synth.v \
-	$(LAYOUT) $(1) > $(PNR)/logs/$(basename $(notdir $(1))).log 2>&1; \
-	status=$$?; tools/check_log $(PNR)/logs/$(basename $(notdir $(1))).log $$status
+layout_at = mkdir -p $(2)/logs && PNR_DIR=$(2) PNR_THREADS=$(PNR_THREADS) SYNTH_NETLIST=$(3) \
+	$(LAYOUT) $(1) > $(2)/logs/$(basename $(notdir $(1))).log 2>&1; \
+	status=$$?; tools/check_log $(2)/logs/$(basename $(notdir $(1))).log $$status
+layout = $(call layout_at,$(1),$(PNR),$(SYN)/synth.v)
 
 # Equivalence of the placed netlist with the RTL. The checker refuses inputs behind a link and in its
 # working folder, so it runs in the real folder with its inputs one level down.
