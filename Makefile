@@ -92,13 +92,14 @@ $(PNR)/10_final.odb $(PNR)/final.def $(PNR)/final.v &: $(PNR)/final.stamp
 MERGE_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 MERGE_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+merge_gds = $(KLAYOUT_PYTHON) flow/merge_gds.py --def $(1)/final.def --top $(DESIGN) --platform $(PLATFORM_DIR) \
+	$(addprefix --lef ,$(MERGE_LEFS)) $(addprefix --gds ,$(MERGE_GDS)) --black-box fakeregfile_128x64 \
+	--out $(1)/final.gds > $(1)/logs/merge_gds.log 2>&1 || { tail -20 $(1)/logs/merge_gds.log; exit 1; }; \
+	tail -1 $(1)/logs/merge_gds.log
 $(PNR)/gds.stamp: $(PNR)/final.def flow/merge_gds.py FORCE
 	$(stamp)
 $(PNR)/final.gds: $(PNR)/gds.stamp
-	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(PNR)/final.def --top $(DESIGN) --platform $(PLATFORM_DIR) \
-		$(addprefix --lef ,$(MERGE_LEFS)) $(addprefix --gds ,$(MERGE_GDS)) --black-box fakeregfile_128x64 \
-		--out $@ > $(PNR)/logs/merge_gds.log 2>&1 || { tail -20 $(PNR)/logs/merge_gds.log; exit 1; }
-	@tail -1 $(PNR)/logs/merge_gds.log
+	@$(call merge_gds,$(PNR))
 
 floorplan: $(PNR)/1_floorplan.odb
 pdn: $(PNR)/2_pdn.odb
@@ -139,10 +140,70 @@ congestion_map: $(PNR)/8_global_route.odb
 		> $(PNR)/logs/congestion_map.log 2>&1 || { tail -20 $(PNR)/logs/congestion_map.log; exit 1; }
 	python3 scripts/congestion_png.py $(PNR)/reports/congestion_map.csv $(PNR)/congestion.png --scale 3
 
-# Sign-off of the whole block from the sources, with the project's own checks first
+# Packed-write ECO
+# The base revision stays as it is. The ECO's sources are copies with the patches in eco/ applied,
+# its netlist for sign-off is their synthesis, and its layout is flow/eco.tcl on the base's final
+# database, routed and filled by the base's own route and final stages.
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_SYN := $(ECO)/syn
+ECO_PNR := $(ECO)/pnr
+ECO_PATCHES := eco/packed_write_rtl.patch eco/packed_write_bench.patch
+BENCH_FILES := model/tarweed_rf_model.sv tb/tarweed_rf_tb.sv sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_L.v
+export BASE_PNR_DIR := $(PNR)
+
+$(ECO_SRC)/sources.stamp: $(RTL_FILES) $(BENCH_FILES) design.json scripts/eco_design.py $(ECO_PATCHES) FORCE
+	$(stamp)
+$(ECO_SRC)/design.json: $(ECO_SRC)/sources.stamp
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/sim
+	cp -r rtl model tb sim $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@
+
+$(ECO_SYN)/synth.v: $(ECO_SRC)/design.json tools/synth.tcl $(SDC_FILES)
+	@mkdir -p $(ECO_SYN)
+	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' > $(ECO_SYN)/sources.f
+	$(call synthesize,$(DESIGN),$(ECO_SYN)/sources.f,$(SYNTH_SDC),$(ECO_SYN))
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO_SYN)/synth.log
+
+$(ECO_PNR)/eco.stamp: $(PNR)/10_final.odb flow/eco.tcl flow/scan_common.tcl flow/checks.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(stamp)
+$(ECO_PNR)/8_global_route.odb: $(ECO_PNR)/eco.stamp
+	$(call layout_at,flow/eco.tcl,$(ECO_PNR),$(ECO_SYN)/synth.v)
+
+$(ECO_PNR)/route.stamp: $(ECO_PNR)/8_global_route.odb flow/route.tcl flow/checks.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(stamp)
+$(ECO_PNR)/9_route.odb: $(ECO_PNR)/route.stamp
+	$(call layout_at,flow/route.tcl,$(ECO_PNR),$(ECO_SYN)/synth.v)
+
+$(ECO_PNR)/final.stamp: $(ECO_PNR)/9_route.odb flow/final.tcl flow/checks.tcl scripts/clock_tree_report.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(stamp)
+$(ECO_PNR)/10_final.odb $(ECO_PNR)/final.def $(ECO_PNR)/final.v &: $(ECO_PNR)/final.stamp
+	$(call layout_at,flow/final.tcl,$(ECO_PNR),$(ECO_SYN)/synth.v)
+
+$(ECO_PNR)/gds.stamp: $(ECO_PNR)/final.def flow/merge_gds.py FORCE
+	$(stamp)
+$(ECO_PNR)/final.gds: $(ECO_PNR)/gds.stamp
+	@$(call merge_gds,$(ECO_PNR))
+
+.PHONY: eco eco_sources eco_synth eco_route
+eco_sources: $(ECO_SRC)/design.json
+eco_synth: $(ECO_SYN)/synth.v
+eco_route: $(ECO_PNR)/8_global_route.odb
+eco: $(ECO_PNR)/final.gds $(ECO_SYN)/synth.v
+
+# Sign-off of both revisions from the sources, then the project's own checks on both final netlists.
+# Every step runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 4
-signoff: $(PNR)/final.gds check_floorplan check_final figures
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
+signoff: $(PNR)/final.gds eco check_floorplan check_final figures
+	@failed=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || failed=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	tests/run_netsim scan $(PNR)/final.v $(PNR)/reports/scan_stitch.txt || failed=1; \
+	tests/run_netsim xcheck $(PNR)/final.v || failed=1; \
+	tests/run_netsim scan $(ECO_PNR)/final.v $(ECO_PNR)/reports/scan_stitch.txt || failed=1; \
+	tests/run_netsim xcheck $(ECO_PNR)/final.v || failed=1; \
+	test $$failed -eq 0
 
 # Placed netlist against the RTL, scan_en held low and the scan outputs left out
 equivalence: $(PNR)/placed.def
@@ -211,6 +272,6 @@ ci:
 	tests/run_ci
 
 clean:
-	rm -rf $(SYN) $(PNR) $(BUILD)/eq
+	rm -rf $(SYN) $(PNR) $(ECO) $(BUILD)/eq
 
 FORCE:
