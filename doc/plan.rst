@@ -122,12 +122,18 @@ Clock          Period     Modes                          Notes
 ``ring_clk``   10 ns      ``func``, ``shift``            ring node only, asynchronous to ``clk``
 =============  =========  =============================  ===============================================
 
-Each reset is asserted asynchronously and released through a two-stage
-synchroniser of its own clock (``reset_sync``). The logic takes its reset
-from one register behind the synchroniser and uses it synchronously, because
-the library's scan flip-flops have no asynchronous reset. ``issue_ready`` is
-cleared from the synchroniser's output, one edge ahead of the logic, so it is
-0 in every cycle whose closing edge resets the logic.
+Each reset is asserted asynchronously into a two-stage synchroniser of its
+own clock (``reset_sync``), which also releases it. Two plain register stages
+behind that pair make the assertion synchronous as well. The pin can fall at
+any time, so the first of them can go metastable and the second resolves it.
+Without them the core reset register and the ``issue_ready`` register would
+both sample a signal that changes between edges, and one of them could miss a
+reset that the other took. The logic takes its reset from one register
+behind the last stage and uses it synchronously, because the library's scan
+flip-flops have no asynchronous reset. ``issue_ready`` is cleared from the
+last stage directly, one edge ahead of the logic, so it is 0 in every cycle
+whose closing edge resets the logic. The two extra stages add two cycles to
+both edges of each reset.
 
 Only the ring node lives on ``ring_clk``. Its request crosses into the core
 over a four-phase handshake with two-stage synchronisers, with the request
@@ -284,10 +290,10 @@ Power
 Rails are on M1 and M2. Straps alternate in direction on M5, M6, M7, M8 and
 M9, with M5 straps over each macro's M4 supply stripes, so that every layer
 pair is joined. The M9 straps are the block's supply pins. We assume the
-chip's bumps on a 50 um pitch for each rail, VDD and VSS offset by half a
-pitch, each with a 16 um pad, and sign-off feeds each rail at points on the
-M9 straps under those pads (three points across each pad). The drop limit is
-3% per rail (21 mV at 0.7 V).
+chip's bumps on a 50 um pitch for each rail, each with a 16 um pad, and
+sign-off feeds each rail at points on the M9 straps under those pads (two or
+three points across each pad). The drop limit is 3% per rail (21 mV at
+0.7 V).
 
 ======  ===============  ==============  ==============================================
 Layer   Width            Pitch           Role
@@ -295,27 +301,48 @@ Layer   Width            Pitch           Role
 M1, M2  0.018 um         every row       rails
 M5      0.12 um          5.4 um          core, vertical
 M5      0.12 um          1.08 um         over each macro, on its M4 supply stripes
-M6      0.416 um         2.7 um          horizontal, carries current along the rows
+M6      0.544 um         2.7 um          horizontal, carries current along the rows
 M7      0.544 um         2.7 um          vertical, joins M6 to M8 over the macros
-M8      1.7 um           5.4 um          horizontal, power only
-M9      1.7 um           5.4 um          vertical, power only, the block's supply pins
+M8      2.0 um           6.0 um          horizontal, power only
+M9      2.0 um           6.0 um          vertical, power only, the block's supply pins
 ======  ===============  ==============  ==============================================
+
+M6 and M7 straps have the widest width in their width table, and M8 and M9
+the widest the layers allow (2.0 um), with the 1.0 um spacing that this width
+needs between VDD and VSS.
 
 The specification counts each macro at 2.0 mW, 32 mW in all. Sign-off adds
 that figure to the power that the macro's Liberty gives at 850 MHz, so it
 counts about 6.7 mW a macro and 107.6 mW for the sixteen, against about
-17 mW of standard cells. We size the grid for that larger load. The worst
-point is macro column 0, about 30 um west of its nearest VSS bumps, where
-the current runs west on M6 and M8 and climbs out of the macros through M5,
-M6 and M7. The first grid, with M6 every 5.4 um and M7 every 10.8 um, read
-3.64% there, and the grid above reads 2.09% on VSS and 1.33% on VDD (run 6).
-The straps cover about 36% of the M6 tracks and 45% of M7, and routing
-still uses only 22% of its resources.
+17 mW of standard cells. We size the grid for that larger load.
+
+Bump alignment
+~~~~~~~~~~~~~~
+
+The die is 157.032 x 132.300 um, which is no multiple of the bump pitch, so
+the 128 copies on the chip see the bumps at many offsets. Depending on the
+offset, 3 or 4 bump columns and 2 or 3 bump rows of a rail have their centres
+over the block, so a rail has 6 to 12 bumps. The grid is therefore sized and
+signed off at the worst offset of each rail. The ``pdn`` stage analyses each
+rail at 50 offsets on a 5 x 10 um grid, then at 40 more on a 1 x 2.5 um grid
+around the worst, and writes the feed points of the worst offset for
+sign-off. The two rails are swept apart, which also covers every offset of
+VSS against VDD.
+
+The worst case is a rail with six bumps whose last bump column is 46 um
+from the east edge and whose last row is 37 um or more from an edge (for
+VDD, bumps from (11, 45) um on). The current of the east macro column then
+runs 46 um east on M6 and M8. With the first grid (M6 0.416 um, M8 and M9
+1.7 um at 5.4 um) that offset read 3.11% in the ``pdn`` stage, over the
+limit, and 2.57% at sign-off at a nearby offset (run 8). Widening M6 to
+0.544 um and M8 and M9 to 2.0 um at 6.0 um brought the stage's worst VDD
+figure to 2.81% and VSS to 2.44%.
 
 The drop is analysed on the floorplan's grid with this load before
 placement, because the grid is frozen for the ECO. That analysis reads about
-1.4 times the sign-off figure, mostly inside the macros' M4 pins, and its 3%
-limit is held against the raw figure.
+1.1 to 1.6 times the sign-off figure (more at favourable offsets, where the
+drop inside the macros' M4 pins dominates), and its 3% limit is held against
+the raw figure.
 
 Clock tree
 ----------

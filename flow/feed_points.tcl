@@ -1,13 +1,12 @@
 # Supply feed points: the M9 straps under each bump pad, for the drop analysis and for sign-off
 
-# Bumps lie on a bump_pitch grid from the die origin for each rail, VSS half a pitch off VDD in both
-# directions; a bump counts if its centre is on the die.
-proc bump_centres {net die_width die_height} {
+# Bumps of a rail lie on a bump_pitch grid, and the grid's offset from the die origin differs between
+# copies of the block. A bump counts if its centre is on the die.
+proc bump_centres {die_width die_height offset_x offset_y} {
   global bump_pitch
-  set offset [expr {$net eq "VDD" ? 0.5 * $bump_pitch : $bump_pitch}]
   set centres {}
-  for {set x $offset} {$x <= $die_width} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $offset} {$y <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+  for {set x $offset_x} {$x <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $offset_y} {$y <= $die_height} {set y [expr {$y + $bump_pitch}]} {
       lappend centres [list $x $y]
     }
   }
@@ -29,11 +28,11 @@ proc m9_straps {net_name} {
   return $straps
 }
 
-proc feed_points {net die_width die_height} {
+proc feed_points {net die_width die_height offset_x offset_y} {
   global bump_pad
   set half [expr {$bump_pad / 2.0}]
   set points {}
-  foreach centre [bump_centres $net $die_width $die_height] {
+  foreach centre [bump_centres $die_width $die_height $offset_x $offset_y] {
     lassign $centre bump_x bump_y
     foreach strap [m9_straps $net] {
       lassign $strap x_min x_max y_min y_max
@@ -45,11 +44,13 @@ proc feed_points {net die_width die_height} {
   return $points
 }
 
-proc write_feed_points {toml_file vsrc_prefix die_width die_height volts} {
+# Feed points of each rail at its own offset, for sign-off and for the drop analysis
+proc write_feed_points {toml_file vsrc_prefix die_width die_height volts offsets} {
   set toml [open $toml_file w]
   puts $toml "\[power\]"
   foreach net {VDD VSS} {
-    set points [feed_points $net $die_width $die_height]
+    lassign [dict get $offsets $net] offset_x offset_y
+    set points [feed_points $net $die_width $die_height $offset_x $offset_y]
     if {![llength $points]} { error "no M9 strap of $net lies under a bump" }
     set vsrc [open $vsrc_prefix.$net.vsrc w]
     set entries {}
@@ -59,6 +60,7 @@ proc write_feed_points {toml_file vsrc_prefix die_width die_height volts} {
       puts $vsrc [format "%.3f, %.3f, %.3f, %.3f" $x $y $width [expr {$net eq "VDD" ? $volts : 0.0}]]
     }
     close $vsrc
+    puts $toml [format "# %s bumps from (%.2f, %.2f) um on, every %.0f um" $net $offset_x $offset_y $::bump_pitch]
     puts $toml "sources.$net = \[[join $entries {, }]\]"
   }
   close $toml
