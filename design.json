@@ -42,7 +42,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=bank", "+test=scalar", "+test=forward", "+test=ring",
                  "+test=core_reset", "+test=ring_reset", "+test=random +seed=1", "+test=random +seed=2",
-                 "+test=range", "+test=stress +seed=3"]
+                 "+test=range", "+test=stress +seed=3", "+test=reset_phase"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tarweed_rf_model.sv",

@@ -75,6 +75,7 @@ package tarweed_rf_model_pkg;
 
     bit served [3];
     bit u_served;
+    int u_cycle;
     int older_since;
     int read_cycle;
     int transfer;
@@ -107,6 +108,7 @@ package tarweed_rf_model_pkg;
       u_dst = word[58:53];
       u_imm_value = word[95:64];
       u_served = 0;
+      u_cycle = -1;
       older_since = -1;
       read_cycle = -1;
       transfer = -1;
@@ -220,10 +222,13 @@ package tarweed_rf_model_pkg;
     bit scalar_busy [256];
     bit scalar_read_last [256];
 
-    // rst_n as sampled at the last three edges, bit 0 the latest
-    bit [2:0] rst_history;
+    // rst_n at the edges that opened the last four cycles, bit 0 the latest.
+    // A low sample resets the logic at the third to fifth edge after it, and
+    // clears issue_ready one edge ahead of that.
+    bit [3:0] rst_history;
     bit reset_edge;
     bit reset_seen;
+    bit logic_reset_seen;
 
     // expectation for the current cycle
     bit exp_ready;
@@ -238,6 +243,11 @@ package tarweed_rf_model_pkg;
     // statistics
     int stalls;
     int words_taken;
+
+    // Cycle in which the last uniform operation writing each entry was taken,
+    // and scalar writebacks of that entry counted by their distance from it
+    int uniform_taken [256];
+    int writeback_distance [9];
 
     function new(int entries);
       scalar_entries = entries;
@@ -271,9 +281,10 @@ package tarweed_rf_model_pkg;
       end
       now_valid = 0;
       swb_pending = 0;
-      rst_history = 3'b111;
+      rst_history = 4'b1111;
       reset_edge = 0;
       reset_seen = 0;
+      logic_reset_seen = 0;
       exp_ready = 0;
       judge_ready = 0;
       exp_valid = 0;
@@ -284,6 +295,8 @@ package tarweed_rf_model_pkg;
       trace = 0;
       stalls = 0;
       words_taken = 0;
+      for (int i = 0; i < 256; i++) uniform_taken[i] = -100;
+      for (int d = 0; d < 9; d++) writeback_distance[d] = 0;
       reset_state();
     endfunction
 
@@ -380,7 +393,7 @@ package tarweed_rf_model_pkg;
       int ports;
       bit [5:0] port_regs [$];
 
-      reset_edge = (rst_history != 3'b111);
+      reset_edge = rst_history[3:1] != 3'b111;
       for (int i = 0; i < 256; i++) begin
         scalar_busy[i] = scalar_read_last[i];
         scalar_read_last[i] = 0;
@@ -456,6 +469,7 @@ package tarweed_rf_model_pkg;
         end
         destination = scalar_index(older.u_wave, older.u_dst);
         older.u_served = 1;
+        older.u_cycle = cycle;
         now_valid = destination < scalar_entries;
         now_index = destination;
         now_value = uniform_result(older.u_op, a, b);
@@ -494,16 +508,21 @@ package tarweed_rf_model_pkg;
       end
     endfunction
 
-    // Second half: this cycle's inputs, sampled at its closing edge
+    // Second half: this cycle's inputs, sampled at its closing edge. rst_sample
+    // is rst_n as sampled at the edge that opened this cycle, so that a reset
+    // pin may change at any time within a cycle.
     function void end_cycle(bit rst_sample, bit issue_valid, bit [95:0] issue_data,
                             bit wb_valid, bit [255:0] wb_data, bit [7:0] wb_mask,
                             bit [2:0] wb_wave, bit [5:0] wb_reg,
                             bit swb_valid, bit [31:0] swb_data, bit [2:0] swb_wave,
                             bit [5:0] swb_reg);
-      bit ready_clear = !rst_sample || !rst_history[0] || !rst_history[1];
+      bit ready_clear;
 
+      rst_history = {rst_history[2:0], rst_sample};
+      ready_clear = rst_history[3:1] != 3'b111;
       if (ready_clear) reset_seen = 1;
       if (reset_edge) begin
+        logic_reset_seen = 1;
         exp_ready = !ready_clear;
         judge_ready = 1;
         exp_valid = 0;
@@ -531,6 +550,8 @@ package tarweed_rf_model_pkg;
           swb_pending = 1;
           swb_index = scalar_index(swb_wave, swb_reg);
           swb_value = swb_data;
+          if (cycle - uniform_taken[swb_index] >= 1 && cycle - uniform_taken[swb_index] <= 8)
+            writeback_distance[cycle - uniform_taken[swb_index]]++;
           if (trace) $display("model %0d: scalar writeback [%0d] %h", cycle, swb_index, swb_data);
         end
 
@@ -549,6 +570,8 @@ package tarweed_rf_model_pkg;
             end
             flight.push_back(word);
           end
+          if (word.u_valid)
+            uniform_taken[scalar_index(word.u_wave, word.u_dst)] = cycle;
           stage.push_back(word);
         end
 
@@ -560,9 +583,8 @@ package tarweed_rf_model_pkg;
           exp_op = flight.pop_front();
           exp_valid = 1;
         end
-        // the cycle after edge F1 may already show the reset
-        judge_valid = reset_seen && rst_sample;
-        data_unknown = !rst_sample;
+        judge_valid = logic_reset_seen;
+        data_unknown = 0;
 
         forward_valid[3] = forward_valid[2];
         forward_index[3] = forward_index[2];
@@ -577,7 +599,6 @@ package tarweed_rf_model_pkg;
         forward_value[1] = now_value;
         forward_known[1] = now_known;
       end
-      rst_history = {rst_history[1:0], rst_sample};
       cycle++;
     endfunction
 
@@ -630,7 +651,8 @@ package tarweed_rf_model_pkg;
   class tarweed_ring_model;
     tarweed_rf_model core;
     int rcycle;
-    bit [2:0] rst_history;
+    // ring_rst_n at the last four ring edges, as in the core
+    bit [3:0] rst_history;
     bit reset_seen;
     bit was_reset;
     int release_edge;
@@ -676,7 +698,7 @@ package tarweed_rf_model_pkg;
     function new(tarweed_rf_model model);
       core = model;
       rcycle = 0;
-      rst_history = 3'b111;
+      rst_history = 4'b1111;
       reset_seen = 0;
       was_reset = 0;
       release_edge = 0;
@@ -760,8 +782,9 @@ package tarweed_rf_model_pkg;
       return result;
     endfunction
 
+    // rst_sample is ring_rst_n as sampled at the edge that opened this ring cycle
     function void step(bit in_valid, bit [55:0] in_data, bit rst_sample, real time_ns);
-      bit reset_edge = rst_history != 3'b111;
+      bit reset_edge = rst_history[3:1] != 3'b111;
       now_ns = time_ns;
       acted = 0;
       if (reset_edge) begin
@@ -776,7 +799,7 @@ package tarweed_rf_model_pkg;
       end else begin
         if (was_reset) release_edge = rcycle;
         was_reset = 0;
-        judge_valid = reset_seen && rst_sample;
+        judge_valid = reset_seen;
         exp_valid = in_valid;
         exp_data = in_data;
         if (in_valid && !in_data[50]) begin
@@ -801,7 +824,7 @@ package tarweed_rf_model_pkg;
           end
         end
       end
-      rst_history = {rst_history[1:0], rst_sample};
+      rst_history = {rst_history[2:0], rst_sample};
       rcycle++;
     endfunction
 

@@ -3,6 +3,9 @@
 
 package tarweed_rf_tb_pkg;
 
+  // failures of the reset edge checks
+  int reset_check_faults = 0;
+
   // Issue words for directed tests, kept in a class so that each builder is compiled once
   class issue_words;
     // a source is -1 (unused), a vector register 0..63, or 64 + a scalar register
@@ -116,6 +119,35 @@ module tarweed_rf_tb;
     .scan_out(scan_out)
   );
 
+  // The bench may not look inside the design, so it runs its own copy of the
+  // reset synchroniser on each reset pin and checks its edges. The properties
+  // below tie each copy to the design's ports, so the copy shows the same
+  // edges as core_reset_early and ring_reset_early.
+  wire core_reset_copy;
+  wire ring_reset_copy;
+
+  reset_sync core_reset_sync (
+    .clk(clk),
+    .reset_n(rst_n),
+    .reset(core_reset_copy)
+  );
+
+  reset_sync ring_reset_sync (
+    .clk(ring_clk),
+    .reset_n(ring_rst_n),
+    .reset(ring_reset_copy)
+  );
+
+  reset_edge_check core_reset_edge (
+    .clk(clk),
+    .reset(core_reset_copy)
+  );
+
+  reset_edge_check ring_reset_edge (
+    .clk(ring_clk),
+    .reset(ring_reset_copy)
+  );
+
   tarweed_rf_model model;
   tarweed_ring_model ring;
   tarweed_random rng;
@@ -134,7 +166,12 @@ module tarweed_rf_tb;
   // reset requests, applied at the next falling edge of their clock
   logic rst_n_next = 1'b1;
   logic ring_rst_n_next = 1'b1;
+
+  // reset pins as sampled at the last rising edge of their clock
+  logic rst_n_sampled = 1'b1;
+  logic ring_rst_n_sampled = 1'b1;
   bit reset_seen = 0;
+  bit ring_reset_seen = 0;
   logic ready_seen = 1'b0;
 
   // directed stimulus
@@ -186,6 +223,26 @@ module tarweed_rf_tb;
   int transfers = 0;
   int latency_six = 0;
 
+  // rising edges counted from the start, and the time of the latest
+  int core_edges = 0;
+  int ring_edges = 0;
+  realtime core_edge_time = 0.0;
+  realtime ring_edge_time = 0.0;
+
+  // directed words: the edge that took each one, and its operands
+  int taken_edge [int];
+  rf_word taken_word [int];
+  logic [767:0] operands_of [int];
+  int last_queued_number = -1;
+
+  // Reset windows under direct check, as edge numbers: F1 and R1 of a core
+  // reset, P1 and Q1 of a ring reset; -1 while none is checked
+  int watch_f1 = -1;
+  int watch_r1 = -1;
+  int watch_p1 = -1;
+  int watch_q1 = -1;
+  bit ring_in_at [16];
+
   // ring driver
   bit [55:0] ring_send_queue [$];
   int ring_send_ids [$];
@@ -206,6 +263,7 @@ module tarweed_rf_tb;
   int agent_posted = 0;
   int agent_done = 0;
   bit [1:0] agent_status = 0;
+  int agent_repeats = 0;
   bit [31:0] agent_value = 0;
 
   // --------------------------------------------------------------------------
@@ -213,7 +271,7 @@ module tarweed_rf_tb;
 
   function automatic void fail(string text);
     errors++;
-    $display("ERROR %0t ns core cycle %0d: %s", $realtime, model == null ? -1 : model.cycle, text);
+    $display("ERROR %t core cycle %0d: %s", $realtime, model == null ? -1 : model.cycle, text);
     if (errors >= error_limit && !finished) begin
       finished = 1;
       $error("BENCH FAIL after %0d errors", errors);
@@ -223,11 +281,37 @@ module tarweed_rf_tb;
 
   // issue_ready is low in every cycle whose closing edge resets the core logic
   property ready_low_in_reset;
-    @(posedge clk) disable iff (!reset_seen || core_cycles < 4)
-      (!$past(rst_n, 1) || !$past(rst_n, 2) || !$past(rst_n, 3)) |-> !issue_ready;
+    @(posedge clk) disable iff (!reset_seen || core_cycles < 6)
+      (!$past(rst_n, 3) || !$past(rst_n, 4) || !$past(rst_n, 5)) |-> !issue_ready;
   endproperty
   ready_low: assert property (ready_low_in_reset)
     else $error("issue_ready high in a cycle whose edge resets the logic");
+
+  // issue_ready is cleared straight from the synchronised reset, and the
+  // logic one edge later
+  property ready_follows_reset;
+    @(posedge clk) disable iff (!reset_seen) core_reset_copy |=> !issue_ready;
+  endproperty
+  ready_cleared: assert property (ready_follows_reset)
+    else $error("issue_ready high after an edge at which the synchronised core reset was 1");
+
+  property ready_after_reset;
+    @(posedge clk) disable iff (!reset_seen) $fell(core_reset_copy) |=> issue_ready;
+  endproperty
+  ready_released: assert property (ready_after_reset)
+    else $error("issue_ready low after the synchronised core reset ended");
+
+  property operands_follow_reset;
+    @(posedge clk) disable iff (!reset_seen) $past(core_reset_copy, 2) |-> !operand_valid;
+  endproperty
+  operands_cleared: assert property (operands_follow_reset)
+    else $error("operand_valid high two edges after the synchronised core reset");
+
+  property ring_follows_reset;
+    @(posedge ring_clk) disable iff (!ring_reset_seen) $past(ring_reset_copy, 2) |-> !ring_out_valid;
+  endproperty
+  ring_cleared: assert property (ring_follows_reset)
+    else $error("ring_out_valid high two ring edges after the synchronised ring reset");
 
   // one word per clock in the conflict-free window
   property word_per_clock;
@@ -264,6 +348,7 @@ module tarweed_rf_tb;
             fail($sformatf("word %0d (taken at %0d, data %h) slot %0d lane %0d: %h, expected %h",
                            op.number, op.taken, op.data, s, lane, operand_data[256 * s + 32 * lane +: 32],
                            op.first_value(s, lane)));
+      if (taken_edge.exists(op.number)) operands_of[op.number] = operand_data;
       if (op.number <= last_number)
         fail($sformatf("word %0d transferred after word %0d", op.number, last_number));
       last_number = op.number;
@@ -279,6 +364,33 @@ module tarweed_rf_tb;
       fail("operand_data changed without operand_valid");
     end
   endtask
+
+  // The core reset by edge number. issue_ready is 0 in every cycle that closes
+  // at an edge resetting the logic (F1+3 to R1+4) and 1 in the one closing at
+  // R1+5. No operands leave from the first reset edge until the first word
+  // after the reset, taken at R1+5 at the earliest, has had its six cycles.
+  function automatic void check_core_reset_window();
+    int closing = core_edges + 1;
+    if (watch_f1 < 0) return;
+    if (closing >= watch_f1 + 3 && closing <= watch_r1 + 4 && issue_ready !== 1'b0)
+      fail($sformatf("issue_ready %b in the cycle closing at edge F1+%0d", issue_ready, closing - watch_f1));
+    if (closing == watch_r1 + 5 && issue_ready !== 1'b1)
+      fail($sformatf("issue_ready %b in the cycle closing at edge R1+5", issue_ready));
+    if (core_edges >= watch_f1 + 3 && core_edges <= watch_r1 + 9 && operand_valid !== 1'b0)
+      fail($sformatf("operand_valid %b after edge F1+%0d", operand_valid, core_edges - watch_f1));
+  endfunction
+
+  // The ring reset by edge number: the node still passes packets at P1+2,
+  // passes none taken at P1+3 to Q1+4, and passes them again from Q1+5.
+  function automatic void check_ring_reset_window();
+    int last = ring_edges;
+    if (watch_p1 < 0) return;
+    if (last >= watch_p1 + 3 && last <= watch_q1 + 4 && ring_out_valid !== 1'b0)
+      fail($sformatf("ring_out_valid %b after ring edge P1+%0d", ring_out_valid, last - watch_p1));
+    if ((last == watch_p1 + 2 || last == watch_q1 + 5) && ring_in_at[last % 16] && ring_out_valid !== 1'b1)
+      fail($sformatf("packet taken at ring edge %s was not passed",
+                     last == watch_p1 + 2 ? "P1+2" : "Q1+5"));
+  endfunction
 
   // --------------------------------------------------------------------------
   // random stimulus
@@ -479,7 +591,9 @@ module tarweed_rf_tb;
 
   task automatic core_cycle();
     bit taken;
+    bit queued = 0;
     check_core();
+    check_core_reset_window();
     model.begin_cycle();
 
     if (rst_n !== rst_n_next) begin
@@ -488,6 +602,7 @@ module tarweed_rf_tb;
     end
 
     if (word_queue.size() > 0) begin
+      queued = 1;
       issue_valid = word_queue[0][96];
       issue_data = word_queue[0][95:0];
       if (!issue_valid) issue_data = rng.wide96() & {{63{1'b1}}, 1'b0, {31{1'b1}}, 1'b0};
@@ -528,13 +643,23 @@ module tarweed_rf_tb;
       if (taken && issue_data[32]) window_uniform++;
     end
 
-    model.end_cycle(rst_n, issue_valid, issue_data, wb_valid, wb_data, wb_mask, wb_wave, wb_reg,
+    model.end_cycle(rst_n_sampled, issue_valid, issue_data, wb_valid, wb_data, wb_mask, wb_wave, wb_reg,
                     wb_scalar_valid, wb_scalar_data, wb_scalar_wave, wb_scalar_reg);
     if (taken && latency_check && model.stage.size() > 0) model.stage[model.stage.size() - 1].expect_six = 1;
+    if (taken && queued) begin
+      last_queued_number = model.next_number - 1;
+      taken_edge[last_queued_number] = core_edges + 1;
+      taken_word[last_queued_number] = model.stage[model.stage.size() - 1];
+    end
     if (model.reset_seen) reset_seen = 1;
     core_cycles++;
   endtask
 
+  always @(posedge clk) begin
+    rst_n_sampled <= rst_n;
+    core_edges++;
+    core_edge_time = $realtime;
+  end
   always @(negedge clk) if (started && !finished) core_cycle();
 
   // --------------------------------------------------------------------------
@@ -542,6 +667,7 @@ module tarweed_rf_tb;
 
   task automatic ring_cycle();
     if (!ring.check(ring_out_valid, ring_out_data)) fail(ring.message);
+    check_ring_reset_window();
     if (ring_wire_id != 0) begin
       ring_reply_valid[ring_wire_id % 1024] = ring.judge_valid && ring_out_valid === 1'b1;
       ring_reply_data[ring_wire_id % 1024] = ring_out_data;
@@ -565,10 +691,17 @@ module tarweed_rf_tb;
       ring_in_valid = 0;
       ring_in_data = {ring_rng.next(), ring_rng.next()};
     end
-    ring.step(ring_in_valid, ring_in_data, ring_rst_n, $realtime);
+    ring_in_at[(ring_edges + 1) % 16] = ring_in_valid;
+    ring.step(ring_in_valid, ring_in_data, ring_rst_n_sampled, $realtime);
+    if (ring.reset_seen) ring_reset_seen = 1;
     ring_cycles++;
   endtask
 
+  always @(posedge ring_clk) begin
+    ring_rst_n_sampled <= ring_rst_n;
+    ring_edges++;
+    ring_edge_time = $realtime;
+  end
   always @(negedge ring_clk) if (started && !finished) ring_cycle();
 
   function automatic bit [55:0] ring_packet(bit [1:0] op, bit [7:0] address, bit [31:0] data, bit [7:0] hop = 8'd0);
@@ -690,6 +823,13 @@ module tarweed_rf_tb;
         repeat (2) @(posedge clk);
       end
       ring_request(agent_op, agent_address, agent_op == 2'd1 ? ring_rng.next() : agent_data, agent_status, agent_value);
+      // A request accepted while the in-reset flag of a short core reset is
+      // still crossing can be cancelled after the core has carried it out. The
+      // ring model has judged the cancel legal, so the request is repeated.
+      for (int again = 0; again < 3 && agent_status == 2'd2 && agent_kind != 2; again++) begin
+        agent_repeats++;
+        ring_request(agent_op, agent_address, agent_op == 2'd1 ? ring_rng.next() : agent_data, agent_status, agent_value);
+      end
       if (agent_status != 2'd0 && agent_kind != 2)
         fail($sformatf("ring request %0d of %h ended with status %0d", agent_op, agent_address, agent_status));
       if (agent_kind == 1) begin
@@ -712,6 +852,58 @@ module tarweed_rf_tb;
   function automatic void gap(int cycles);
     repeat (cycles) word_queue.push_back('0);
   endfunction
+
+  // Waits until every queued word is taken and returns the last one's number.
+  // Queued words always go ahead of random ones, so their numbers run on.
+  task automatic queue_drained(output int number);
+    wait (word_queue.size() == 0);
+    @(posedge clk);
+    number = last_queued_number;
+  endtask
+
+  task automatic operands_of_word(input int number, output logic [767:0] data);
+    int guard = 0;
+    while (!operands_of.exists(number) && guard < 200) begin
+      @(posedge clk);
+      guard++;
+    end
+    data = 'x;
+    if (operands_of.exists(number)) data = operands_of[number];
+    else fail($sformatf("no operands seen for word %0d", number));
+  endtask
+
+  // a pin change at a point of the clock period: 0 is one picosecond after the
+  // rising edge, 1 mid-period, 2 one picosecond before the next rising edge
+  function automatic real phase_delay(int phase, real period);
+    case (phase)
+      0: return 0.001;
+      1: return period / 2.0;
+      default: return period - 0.001;
+    endcase
+  endfunction
+
+  task automatic wait_core_edge(int number);
+    wait (core_edges >= number);
+    if (core_edges != number) fail($sformatf("directed step for edge %0d came at edge %0d", number, core_edges));
+  endtask
+
+  task automatic wait_ring_edge(int number);
+    wait (ring_edges >= number);
+    if (ring_edges != number) fail($sformatf("directed step for ring edge %0d came at edge %0d", number, ring_edges));
+  endtask
+
+  task automatic core_pin(int phase, logic level);
+    #(core_edge_time + phase_delay(phase, period_ns) - $realtime);
+    rst_n = level;
+    rst_n_next = level;
+    ring.core_reset_change(level, $realtime);
+  endtask
+
+  task automatic ring_pin(int phase, logic level);
+    #(ring_edge_time + phase_delay(phase, 10.0) - $realtime);
+    ring_rst_n = level;
+    ring_rst_n_next = level;
+  endtask
 
   function automatic writeback_t no_writeback();
     writeback_t item = '0;
@@ -1039,6 +1231,8 @@ module tarweed_rf_tb;
     run_traffic(800);
     wait_idle();
     read_all_counters();
+
+    test_scalar_order();
   endtask
 
   task automatic test_forward();
@@ -1496,6 +1690,233 @@ module tarweed_rf_tb;
     read_all_counters();
   endtask
 
+  // rst_n dropped and raised at a chosen phase of the clock period, in vector
+  // traffic. Vector registers 0-3 of wave 6 and scalar registers 0-8 of wave 7
+  // are kept out of the random traffic and checked directly after the reset.
+  task automatic reset_core_at(int fall_phase, int rise_phase, int low_edges);
+    bit [31:0] scalar_old [9];
+    bit [255:0] vector_old [4];
+    bit [31:0] scalar_new [4];
+    bit [255:0] vector_new [4];
+    bit [31:0] immediate [4];
+    writeback_t item;
+    int first;
+    int last_uniform;
+    int t;
+    int f1;
+    int r1;
+    int number;
+    logic [767:0] data;
+
+    // known values, entry 84 (register 0 of wave 7) as the uniform operand
+    for (int i = 0; i < 9; i++) begin
+      scalar_old[i] = i == 0 ? 32'h0 : rng.next();
+      item = scalar_writeback(no_writeback(), 7, i, scalar_old[i]);
+      if (i < 4) begin
+        item.valid = 1;
+        item.wave = 6;
+        item.reg_number = i;
+        item.mask = 8'hff;
+        item.data = {rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next()};
+        vector_old[i] = item.data;
+      end
+      wb_queue.push_back(item);
+    end
+    for (int i = 0; i < 4; i++) begin
+      scalar_new[i] = rng.next();
+      vector_new[i] = {rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next()};
+      immediate[i] = rng.next();
+    end
+    traffic_on = 1;
+    wait_cycles(30);
+
+    // Four uniform operations taken at edges F1-3 to F1, after the stage has
+    // drained. Their results land at F1+1 to F1+4, and the last two are dropped.
+    gap(8);
+    for (int i = 0; i < 4; i++)
+      issue(issue_words::add_uniform_imm(issue_words::vector_word(6, 8, 9, 10), 7, 0, 0, immediate[i], 5 + i));
+    wait (word_queue.size() == 3);
+    t = core_edges + 1;
+    f1 = t + 3;
+    r1 = f1 + low_edges;
+    watch_f1 = f1;
+    watch_r1 = r1;
+
+    for (int e = t + 2; e <= r1 + 4; e++) begin
+      wait_core_edge(e);
+      // writebacks at F1+2 (kept), F1+3 (ignored), R1+4 (ignored), R1+5 (taken)
+      if (e == f1 + 1 || e == f1 + 2 || e == r1 + 3 || e == r1 + 4) begin
+        int i = e == f1 + 1 ? 0 : e == f1 + 2 ? 1 : e == r1 + 3 ? 2 : 3;
+        item = vector_writeback(6, i, 8'hff);
+        item.data = vector_new[i];
+        wb_queue.push_back(scalar_writeback(item, 7, 1 + i, scalar_new[i]));
+      end
+      // presented from the cycle closing at F1+3 on, and held until taken
+      if (e == f1) last_uniform = last_queued_number;
+      if (e == f1 + 2) issue(issue_words::vector_word(6, 8, 9, 10));
+      if (e == t + 2) core_pin(fall_phase, 1'b0);
+      if (e == r1 - 1) core_pin(rise_phase, 1'b1);
+    end
+    queue_drained(first);
+    if (taken_edge[first] != r1 + 5)
+      fail($sformatf("first word after the reset taken at edge R1+%0d", taken_edge[first] - r1));
+    for (int i = 0; i < 4; i++)
+      if (taken_edge[last_uniform - 3 + i] != t + i)
+        fail($sformatf("uniform word %0d taken at edge %0d, planned %0d", i, taken_edge[last_uniform - 3 + i], t + i));
+    wait_core_edge(r1 + 12);
+    watch_f1 = -1;
+    traffic_on = 0;
+
+    // read back
+    issue(issue_words::vector_word(6, 0, 1, 2));
+    issue(issue_words::vector_word(6, 3));
+    issue(issue_words::vector_word(7, 64 + 1, 64 + 2, 64 + 3));
+    issue(issue_words::vector_word(7, 64 + 4, 64 + 5, 64 + 6));
+    issue(issue_words::vector_word(7, 64 + 7, 64 + 8));
+    queue_drained(number);
+    number -= 4;
+    operands_of_word(number, data);
+    if (data[255:0] !== vector_new[0]) fail("vector writeback taken at F1+2 did not complete");
+    if (data[511:256] !== vector_old[1]) fail("vector writeback at F1+3 was not ignored");
+    if (data[767:512] !== vector_old[2]) fail("vector writeback at R1+4 was not ignored");
+    operands_of_word(number + 1, data);
+    if (data[255:0] !== vector_new[3]) fail("vector writeback at R1+5 was not taken");
+    operands_of_word(number + 2, data);
+    if (data[31:0] !== scalar_new[0]) fail("scalar writeback taken at F1+2 did not complete");
+    if (data[287:256] !== scalar_old[2]) fail("scalar writeback at F1+3 was not ignored");
+    if (data[543:512] !== scalar_old[3]) fail("scalar writeback at R1+4 was not ignored");
+    operands_of_word(number + 3, data);
+    if (data[31:0] !== scalar_new[3]) fail("scalar writeback at R1+5 was not taken");
+    if (data[287:256] !== immediate[0]) fail("uniform result landing at F1+1 was lost");
+    if (data[543:512] !== immediate[1]) fail("uniform result landing at F1+2 was lost");
+    operands_of_word(number + 4, data);
+    if (data[31:0] !== scalar_old[7]) fail("uniform result landing at F1+3 was written");
+    if (data[287:256] !== scalar_old[8]) fail("uniform result landing at F1+4 was written");
+    wait_idle();
+  endtask
+
+  // ring_rst_n dropped and raised at a chosen phase of the ring clock, with
+  // packets passing in every cycle and requests at P1+2 and from Q1+5 on
+  task automatic reset_ring_at(int fall_phase, int rise_phase, int low_edges);
+    int p1;
+    int q1;
+    int early;
+    int refused [2];
+    int fetch;
+    ring_stream = 1;
+    ring_wait(6);
+    p1 = ring_edges + 2;
+    q1 = p1 + low_edges;
+    watch_p1 = p1;
+    watch_q1 = q1;
+    for (int e = p1 - 1; e <= q1 + 8; e++) begin
+      wait_ring_edge(e);
+      if (e == p1 + 1) begin
+        ring_post(ring_packet(2'd1, 8'h18, 32'h0));
+        early = ring_next_id;
+      end
+      if (e == q1 + 4 || e == q1 + 5) begin
+        ring_post(ring_packet(2'd1, 8'h18, 32'h0));
+        refused[e - q1 - 4] = ring_next_id;
+      end
+      if (e == q1 + 8) begin
+        ring_post(ring_packet(2'd2, 8'h18, 32'h0));
+        fetch = ring_next_id;
+      end
+      if (e == p1 - 1) ring_pin(fall_phase, 1'b0);
+      if (e == q1 - 1) ring_pin(rise_phase, 1'b1);
+    end
+    wait (ring_reply_id >= fetch);
+    watch_p1 = -1;
+    ring_stream = 0;
+    if (ring_reply_data[early % 1024][52:51] != 2'd0)
+      fail($sformatf("request at ring edge P1+2 answered status %0d", ring_reply_data[early % 1024][52:51]));
+    for (int k = 0; k < 2; k++)
+      if (ring_reply_data[refused[k] % 1024][52:51] != 2'd2)
+        fail($sformatf("request at ring edge Q1+%0d answered status %0d", 5 + k, ring_reply_data[refused[k] % 1024][52:51]));
+    if (ring_reply_data[fetch % 1024][52:51] != 2'd3)
+      fail($sformatf("fetch after the ring reset answered status %0d", ring_reply_data[fetch % 1024][52:51]));
+    ring_wait(2);
+    expect_register(8'h18, SCALAR_ENTRIES);
+  endtask
+
+  task automatic test_reset_phase();
+    set_traffic(0);
+    uniform_percent = 0;
+    scalar_percent = 0;
+    scalar_wb_percent = 0;
+    idle_percent = 0;
+    wave_count = 6;
+    vector_wb_percent = 80;
+    for (int k = 0; k < 9; k++) reset_core_at(k % 3, k / 3, 1 + k % 4);
+    traffic_on = 1;
+    for (int k = 0; k < 9; k++) reset_ring_at(k % 3, k / 3, 1 + k % 3);
+    traffic_on = 0;
+    wait_idle();
+    read_all_counters();
+  endtask
+
+  // A scalar writeback of a uniform operation's destination, presented 1 to 8
+  // cycles after the word was taken in cycle a. Without a stall the operation
+  // is served at a+1. With the longest stall it waits behind an older word with
+  // three sources in bank 0 and then needs a second cycle for its scalar
+  // ports, and is served at a+4. The entry is register 0 of wave 5.
+  task automatic scalar_order_case(bit longest, int offset);
+    bit [31:0] operand = rng.next();
+    bit [31:0] immediate = rng.next();
+    bit [31:0] written = rng.next();
+    bit [31:0] result = operand + immediate;
+    bit [31:0] value;
+    bit uniform_last;
+    string held;
+    int number;
+    int service;
+    logic [767:0] data;
+    rf_word word;
+
+    wb_queue.push_back(scalar_writeback(no_writeback(), 5, 0, rng.next()));
+    wb_queue.push_back(scalar_writeback(no_writeback(), 5, 1, operand));
+    wait_idle();
+
+    if (longest) begin
+      issue(issue_words::vector_word(5, 3, 7, 11));
+      issue(issue_words::add_uniform_imm(issue_words::vector_word(5, 64 + 2, 64 + 3, 64 + 4), 5, 0, 1, immediate, 0));
+    end else begin
+      issue(issue_words::add_uniform_imm(issue_words::vector_word(5, 8, 9, 10), 5, 0, 1, immediate, 0));
+    end
+    // both queues start in the same cycle, and the uniform word is taken in
+    // the cycle of the last word queued
+    for (int k = 0; k < offset + longest; k++) wb_queue.push_back(no_writeback());
+    wb_queue.push_back(scalar_writeback(no_writeback(), 5, 0, written));
+    queue_drained(number);
+    word = taken_word[number];
+    wait_idle();
+    service = word.u_cycle - word.taken;
+    if (service != (longest ? 4 : 1))
+      fail($sformatf("uniform operation served %0d cycles after it was taken, planned %0d", service, longest ? 4 : 1));
+
+    issue(issue_words::vector_word(5, 64 + 0));
+    queue_drained(number);
+    operands_of_word(number, data);
+    value = data[31:0];
+    // writes land in edge order, the uniform result winning a shared edge
+    uniform_last = offset + 1 <= service + 3;
+    held = value === result ? "uniform result" : value === written ? "writeback" : "wrong value";
+    $display("scalar order: served at a+%0d, writeback at a+%0d, the entry holds the %s", service, offset, held);
+    if (value !== (uniform_last ? result : written))
+      fail($sformatf("writeback at a+%0d with the operation served at a+%0d left %h, expected the %s", offset,
+                     service, value, uniform_last ? "uniform result" : "writeback"));
+    if (offset <= 3 && value !== result)
+      fail($sformatf("writeback at a+%0d was not overwritten by the uniform result", offset));
+    if (offset >= 7 && value !== written)
+      fail($sformatf("writeback at a+%0d was overwritten by the uniform result", offset));
+  endtask
+
+  task automatic test_scalar_order();
+    for (int longest = 0; longest < 2; longest++)
+      for (int offset = 1; offset <= 8; offset++) scalar_order_case(longest, offset);
+  endtask
+
   task automatic test_range();
     // pointers at and around the top of the scalar file
     set_base(0, 95);
@@ -1535,6 +1956,19 @@ module tarweed_rf_tb;
     run_traffic(600);
     wait_idle();
     read_all_counters();
+
+    // The scalar-port counter of wave 2 saturates. Each word stalls once,
+    // because its three scalar sources take every port in its first cycle.
+    ring_write(8'h12, 32'h0);
+    for (int k = 0; k < 66; k++) begin
+      wait (word_queue.size() < 200);
+      repeat (1000) issue(issue_words::add_uniform(issue_words::vector_word(2, 64 + 0, 64 + 1, 64 + 2), 2, 0, 3, 4, 5));
+    end
+    wait (word_queue.size() == 0);
+    wait_idle();
+    expect_register(8'h12, 16'hffff);
+    ring_write(8'h12, 32'h0);
+    expect_register(8'h12, 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1553,15 +1987,18 @@ module tarweed_rf_tb;
   initial begin
     wait (started);
     #(watchdog_ns * 1.0);
-    $error("BENCH FAIL watchdog at %0t ns", $realtime);
+    $error("BENCH FAIL watchdog at %t", $realtime);
     $finish;
   end
 
   initial begin
+    $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("error_limit=%d", error_limit));
+    // counter saturation takes 131,000 cycles
+    if (test_name == "range") watchdog_ns = 250000;
     rng = new(seed * 7919 + test_name.len() * 104729 + test_name[0]);
     ring_rng = new(seed * 31 + 17);
     ring_phase_ns = 1.0 + rng.below(8000) / 1000.0;
@@ -1586,14 +2023,21 @@ module tarweed_rf_tb;
       "random": test_random();
       "range": test_range();
       "stress": test_stress();
+      "reset_phase": test_reset_phase();
+      "scalar_order": test_scalar_order();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 
     wait_idle();
     ring_wait(4);
-    $display("cycles %0d ring cycles %0d words %0d transfers %0d stalls %0d six-cycle %0d ring answers %0d accepted %0d busy %0d refused %0d",
+    $display("cycles %0d ring cycles %0d words %0d transfers %0d stalls %0d six-cycle %0d ring answers %0d accepted %0d busy %0d refused %0d repeated after a cancel %0d",
              core_cycles, ring_cycles, model.words_taken, transfers, model.stalls, latency_six,
-             ring.answers, ring.accepted, ring.busy, ring.refused);
+             ring.answers, ring.accepted, ring.busy, ring.refused, agent_repeats);
+    $display("scalar writebacks 1 to 8 cycles after a uniform operation on their entry was taken: %0d %0d %0d %0d %0d %0d %0d %0d",
+             model.writeback_distance[1], model.writeback_distance[2], model.writeback_distance[3],
+             model.writeback_distance[4], model.writeback_distance[5], model.writeback_distance[6],
+             model.writeback_distance[7], model.writeback_distance[8]);
+    errors += reset_check_faults;
     $display("FIGURE cycles %0d", core_cycles);
     finished = 1;
     if (errors == 0) $display("BENCH PASS");
@@ -1601,4 +2045,25 @@ module tarweed_rf_tb;
     $finish;
   end
 
+endmodule
+
+// A reset synchroniser's output is sampled by more than one register, so it
+// must change only in the time step of a rising edge of its clock
+module reset_edge_check (
+  input wire clk,
+  input wire reset
+);
+  realtime last_rise = -1.0;
+
+  always @(posedge clk) last_rise = $realtime;
+
+  always @(reset)
+    if ($realtime > 0.0) begin
+      assert ($realtime == last_rise)
+      else begin
+        tarweed_rf_tb_pkg::reset_check_faults++;
+        $error("%m: synchronised reset changed to %b at %t, %0.3f ns after the last rising edge of its clock",
+               reset, $realtime, $realtime - last_rise);
+      end
+    end
 endmodule
