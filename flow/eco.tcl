@@ -34,6 +34,17 @@ foreach inst [$block getInsts] {
   dict set base_status [$inst getName] [$inst getPlacementStatus]
 }
 
+# V4 stays off a strip along each macro's pin edges, as in the base route, so that rerouted nets
+# enter the macro pins on M4 from the channel. The route stage takes the strips out again.
+set tech [ord::get_db_tech]
+set keepout [expr {round($pin_via_keepout * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block [$tech findLayer V4] [$box xMin] [$box yMin] [expr {[$box xMin] + $keepout}] [$box yMax]
+  odb::dbObstruction_create $block [$tech findLayer V4] [expr {[$box xMax] - $keepout}] [$box yMin] [$box xMax] [$box yMax]
+}
+
 global_route -start_incremental
 
 proc new_cell {master_name name x y} {
@@ -240,7 +251,7 @@ foreach chain {0 1 2 3 4 5 6 7} {
     if {[string match SDFH* $master]} {
       set members [linsert $members 0 $inst]
       set net [[pin_of $inst SI] getNet]
-    } elseif {[string match BUF* $master]} {
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
       set net [[pin_of $inst A] getNet]
     } else {
       stage_fail $stage "chain $chain passes through [$inst getName] ($master)"
