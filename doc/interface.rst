@@ -480,8 +480,8 @@ Clock gating and scan
 Registers with an enable are clock-gated. While ``scan_en`` is 1 the
 clock gates are open and the banks' read and write enables are held at 0, so
 the banks keep their contents through a scan shift. There are eight scan
-chains: seven on ``clk`` and one on ``ring_clk``. The reset synchronisers are
-not on a chain.
+chains: seven on ``clk`` and one on ``ring_clk``. The asynchronously cleared
+first two stages of each reset synchroniser are not on a chain.
 
 Packed writes
 -------------

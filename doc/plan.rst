@@ -358,7 +358,9 @@ Test
 ----
 
 Full scan in eight chains: seven on ``clk`` and one on ``ring_clk``, so that
-no chain crosses a clock. The reset synchronisers stay off the chains. Every
+no chain crosses a clock. The asynchronously cleared pairs of the reset
+synchronisers stay off the chains, and the plain stages behind them are
+scanned like any register. Every
 register group with an enable has an ``ICGx1_ASAP7_75t_L`` behind the
 ``clock_gate`` wrapper, with its test enable on ``scan_en``. While
 ``scan_en`` is high the banks' read and write enables are held low.

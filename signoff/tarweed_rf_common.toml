@@ -54,11 +54,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# feed points on the M9 straps under the assumed bumps (50 um pitch per rail, 16 um pads), from flow/feed_points.tcl
+# Feed points on the M9 straps under the bumps at each rail's worst bump offset (50 um pitch,
+# 16 um pads), as the pdn stage's sweep found them and wrote them to build/pnr/feed_points.toml
 [power]
 mode = "func"
-sources.VDD = [["M9", 32.780, 25.000], ["M9", 27.380, 25.000], ["M9", 21.980, 25.000], ["M9", 32.780, 75.000], ["M9", 27.380, 75.000], ["M9", 21.980, 75.000], ["M9", 32.780, 125.000], ["M9", 27.380, 125.000], ["M9", 21.980, 125.000], ["M9", 81.380, 25.000], ["M9", 75.980, 25.000], ["M9", 70.580, 25.000], ["M9", 81.380, 75.000], ["M9", 75.980, 75.000], ["M9", 70.580, 75.000], ["M9", 81.380, 125.000], ["M9", 75.980, 125.000], ["M9", 70.580, 125.000], ["M9", 129.980, 25.000], ["M9", 124.580, 25.000], ["M9", 119.180, 25.000], ["M9", 129.980, 75.000], ["M9", 124.580, 75.000], ["M9", 119.180, 75.000], ["M9", 129.980, 125.000], ["M9", 124.580, 125.000], ["M9", 119.180, 125.000]]
-sources.VSS = [["M9", 57.080, 50.000], ["M9", 51.680, 50.000], ["M9", 46.280, 50.000], ["M9", 57.080, 100.000], ["M9", 51.680, 100.000], ["M9", 46.280, 100.000], ["M9", 105.680, 50.000], ["M9", 100.280, 50.000], ["M9", 94.880, 50.000], ["M9", 105.680, 100.000], ["M9", 100.280, 100.000], ["M9", 94.880, 100.000], ["M9", 154.280, 50.000], ["M9", 148.880, 50.000], ["M9", 143.480, 50.000], ["M9", 154.280, 100.000], ["M9", 148.880, 100.000], ["M9", 143.480, 100.000]]
+# VDD bumps from (11.00, 45.00) um on, every 50 um
+sources.VDD = [["M9", 18.080, 45.000], ["M9", 12.080, 45.000], ["M9", 6.080, 45.000], ["M9", 18.080, 95.000], ["M9", 12.080, 95.000], ["M9", 6.080, 95.000], ["M9", 66.080, 45.000], ["M9", 60.080, 45.000], ["M9", 54.080, 45.000], ["M9", 66.080, 95.000], ["M9", 60.080, 95.000], ["M9", 54.080, 95.000], ["M9", 114.080, 45.000], ["M9", 108.080, 45.000], ["M9", 114.080, 95.000], ["M9", 108.080, 95.000]]
+# VSS bumps from (15.00, 40.00) um on, every 50 um
+sources.VSS = [["M9", 21.080, 40.000], ["M9", 15.080, 40.000], ["M9", 9.080, 40.000], ["M9", 21.080, 90.000], ["M9", 15.080, 90.000], ["M9", 9.080, 90.000], ["M9", 69.080, 40.000], ["M9", 63.080, 40.000], ["M9", 57.080, 40.000], ["M9", 69.080, 90.000], ["M9", 63.080, 90.000], ["M9", 57.080, 90.000], ["M9", 117.080, 40.000], ["M9", 111.080, 40.000], ["M9", 117.080, 90.000], ["M9", 111.080, 90.000]]
 
 # reserved fields of the issue word
 [[allow]]
