@@ -48,34 +48,34 @@ Runs
 The sign-off bench check runs each line below in Verilator. All twelve take
 about 8 s together, 5 s of it the counter saturation in ``test=range``.
 
-=============================  ==============================================================
-Run                            What it covers
-=============================  ==============================================================
-``test=workload``              sustained conflict-free traffic on every port, the throughput
-                               figures over a 2,400-clock window, six-cycle latency and one
-                               word per clock asserted, activity for power
-``test=bank``                  bank conflicts with both collectors busy, the younger word
-                               finishing first, issue order, counters
-``test=scalar``                scalar-port conflicts, uniform results read at distances 1, 2
-                               and 3 by uniform and vector sources, and the scalar order
-                               cases below (also alone as ``test=scalar_order``)
-``test=forward``               same-edge read and write of one row, a conflict-delayed read
-                               meeting a later writeback, writebacks inside the window, masks
-``test=ring``                  every register class, busy and refused answers, hop counts,
-                               the reserved opcode, fetch states
-``test=core_reset``            core reset in mid-traffic and in every phase of the handshake,
-                               writebacks around it, the first access after it, a one-cycle
-                               reset, ``issue_ready`` low at every edge that resets the logic
-``test=ring_reset``            ring reset in mid-traffic and in every handshake phase, the
-                               first packet after it
-``test=random +seed=1``, ``2``  random words, conflicts, writebacks and stalls
-``test=range``                 out-of-range scalar reads and writes at 96 entries, and the
-                               scalar-port counter of wave 2 saturating at 65,535
-``test=stress +seed=3``        random resets of both domains under random traffic
-``test=reset_phase``           both resets dropped and raised 1 ps after a rising edge, at
-                               mid-period and 1 ps before the next edge, in traffic, with
-                               every outcome of the Resets section checked by edge number
-=============================  ==============================================================
+================================  ==============================================================
+Run                               What it covers
+================================  ==============================================================
+``test=workload``                 sustained conflict-free traffic on every port, the throughput
+                                  figures over a 2,400-clock window, six-cycle latency and one
+                                  word per clock asserted, activity for power
+``test=bank``                     bank conflicts with both collectors busy, the younger word
+                                  finishing first, issue order, counters
+``test=scalar``                   scalar-port conflicts, uniform results read at distances 1, 2
+                                  and 3 by uniform and vector sources, and the scalar order
+                                  cases below (also alone as ``test=scalar_order``)
+``test=forward``                  same-edge read and write of one row, a conflict-delayed read
+                                  meeting a later writeback, writebacks inside the window, masks
+``test=ring``                     every register class, busy and refused answers, hop counts,
+                                  the reserved opcode, fetch states
+``test=core_reset``               core reset in mid-traffic and in every phase of the handshake,
+                                  writebacks around it, the first access after it, a one-cycle
+                                  reset, ``issue_ready`` low at every edge that resets the logic
+``test=ring_reset``               ring reset in mid-traffic and in every handshake phase, the
+                                  first packet after it
+``test=random +seed=1``, ``2``    random words, conflicts, writebacks and stalls
+``test=range``                    out-of-range scalar reads and writes at 96 entries, and the
+                                  scalar-port counter of wave 2 saturating at 65,535
+``test=stress +seed=3``           random resets of both domains under random traffic
+``test=reset_phase``              both resets dropped and raised 1 ps after a rising edge, at
+                                  mid-period and 1 ps before the next edge, in traffic, with
+                                  every outcome of the Resets section checked by edge number
+================================  ==============================================================
 
 The sign-off allows twelve runs, so the scalar order cases run inside
 ``test=scalar`` rather than as a thirteenth line.
@@ -147,14 +147,14 @@ operations took exactly six cycles.
 The coverage check reaches 100% of lines and of branches. The mutant check
 caught 30 of 30 drawn mutants and 19 of 20 in control logic. Bit 10 of the
 scalar-port counter of wave 2 inverted on its saturation path survived until
-``test=range`` drove that counter to 65,535. The one survivor is the
-collector select of one broadcast slot stuck at 0. It would load a
-  scalar meant for collector 1 into collector 0 as well. That matters only if
-  collector 0 still holds undrained data, or takes new data, at the same edge.
-  Neither can happen: a word's scalar reads are served only in its first
-  cycle as the older word, and by then no word behind it can be in the issue
-  stage with data in flight (see "Why two collectors are enough" in the
-  plan). So no input sequence shows this mutant.
+``test=range`` drove that counter to 65,535. The one survivor is the collector
+select of one broadcast slot stuck at 0. It would load a scalar meant for
+collector 1 into collector 0 as well. That matters only if collector 0 still
+holds undrained data, or takes new data, at the same edge. Neither can happen:
+a word's scalar reads are served only in its first cycle as the older word,
+and by then no word behind it can be in the issue stage with data in flight
+(see "Why two collectors are enough" in the plan). So no input sequence shows
+this mutant.
 
 Findings
 --------
@@ -197,13 +197,44 @@ answer says the request was cancelled by a core reset. The model already
 allows the refusal in this window, so the bench repeats a cancelled request
 and counts the repeats. This is open with the RTL and the specification.
 
+Packed-write revision
+---------------------
+
+The revision's bench changes are a patch on the model and bench, applied
+after the RTL patch. The model merges each active lane by ``wb_half``, the
+random and stress runs drive ``wb_half`` at random, every other run drives a
+whole-lane code (``2'b00`` or ``2'b11``), and ``test=forward`` ends with the
+packed cases, which also run alone as ``test=packed``. These are low, high and
+whole-lane writes with several masks, a packed write presented in the issue
+cycle of a read, a conflict-delayed read meeting a packed write at one edge,
+and back-to-back packed writes to one row read in the cycle of the second and
+later. Each read is checked against the merge that the bench computes itself.
+
+==========================  ==============================  ==============================
+Bench                       base RTL                        packed-write RTL
+==========================  ==============================  ==============================
+base                        all 12 runs pass                all 12 runs fail
+base, whole-lane codes      all 12 runs pass                all 12 runs pass
+patched                     ``forward``, ``random`` (both   all 12 runs and
+                            seeds), ``stress`` and          ``test=packed`` pass
+                            ``packed`` fail, the rest pass
+==========================  ==============================  ==============================
+
+The second line is the base bench with ``wb_half`` limited to ``2'b00`` and
+``2'b11``, a copy made only for this comparison.
+
+Every failure of the base bench on the packed-write RTL is operand data that
+differs from the model in exactly one 16-bit half of a lane, from 2,328 lanes
+in ``test=ring`` to 25,733 in ``test=workload``, or one of the 20 directed
+vector-register checks of ``test=reset_phase``. No ready, valid, counter or
+ring check fails.
+
 Not covered
 -----------
 
 The saturation of every counter but the scalar-port counter of wave 2, ring
-writes to the base pointer of a busy wave (the
-specification leaves the outcome to the scheduler), a reset pulse that falls
-and rises between two clock edges, exact crossing latencies, and the
-packed-write revision (``wb_half`` is driven at random and checked to have no
-effect, and the bench changes for the revision are kept as a patch in
-``eco/``). Scan is covered by the netlist shift simulation, not by this bench.
+writes to the base pointer of a busy wave (the specification leaves the
+outcome to the scheduler), a reset pulse that falls and rises between two
+clock edges, and exact crossing latencies. In the base revision ``wb_half`` is
+driven at random and only checked to have no effect. Scan is covered by the
+netlist shift simulation, not by this bench.
