@@ -376,6 +376,14 @@ A fetch answer keeps the packet's ``addr``. Its ``data`` is the value
 returned by the last read that completed since the ring reset, or 0 if none
 did. A write that completes does not change it.
 
+A refusal after a core reset (fetch status 2) does not always mean that the
+core did nothing. A core reset shorter than about two ``ring_clk`` cycles can
+reach the node only after it has opened a new request, and the core, already
+out of reset, can carry that request out before the node sees the reset and
+cancels it. Every access is idempotent (a write sets a value or clears a
+counter, and a read changes nothing), so software repeats a refused request
+and gets the same result.
+
 Register map
 ~~~~~~~~~~~~
 
@@ -469,7 +477,9 @@ at edge P1 + 2, straight from the synchronised reset, and the rest of the node
 is reset at every edge from P1 + 3 through Q1 + 4. It ignores
 ``ring_in_valid`` at those edges, drives ``ring_out_valid`` 0 after them, and
 takes packets again from edge Q1 + 5. A ring reset clears the open request and
-the fetch status (to none). A request that has already reached the core
+the fetch status (to none). A request taken at edge P1 + 2 is still answered,
+with status 0 if the node accepts it, but the reset clears it at that edge, so
+it never reaches the core and a later fetch answers none. A request that has already reached the core
 still completes there, and its acknowledge is dropped. The node then refuses
 requests (status 2) until it has seen that the core is out of reset and the
 previous handshake is idle, which takes at least two ``ring_clk`` cycles.
