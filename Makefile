@@ -214,9 +214,10 @@ equivalence: $(PNR)/placed.def
 # runs them on the final netlist.
 include tools/netsim.mk
 NETLIST ?= $(PNR)/placed.v
+CHAINS ?= $(dir $(NETLIST))reports/scan_stitch.txt
 .PHONY: scan-sim xcheck
 scan-sim:
-	tests/run_netsim scan $(NETLIST) $(PNR)/reports/scan_stitch.txt
+	tests/run_netsim scan $(NETLIST) $(CHAINS)
 xcheck:
 	tests/run_netsim xcheck $(NETLIST)
 

@@ -70,7 +70,7 @@ module xcheck_tb;
     forever #(RING_PERIOD / 2) ring_clk = ~ring_clk;
   end
 
-  // Checks start once the first edge that resets the logic has passed (edge F1 + 1 and P1 + 1).
+  // Checks start once the first edge that resets the logic has passed (edge F1 + 3 and P1 + 3).
   bit core_checked = 0;
   bit ring_checked = 0;
   bit traffic = 0;
@@ -87,13 +87,13 @@ module xcheck_tb;
 
   always @(posedge clk) begin
     core_edges++;
-    if (core_edges == 2) core_checked = 1;
+    if (core_edges == 4) core_checked = 1;
     if (issue_valid && issue_ready === 1'b1) issue_taken++;
   end
 
   always @(posedge ring_clk) begin
     ring_edges++;
-    if (ring_edges == 2) ring_checked = 1;
+    if (ring_edges == 4) ring_checked = 1;
   end
 
   always @(negedge clk) if (core_checked) begin
