@@ -107,7 +107,67 @@ their plusargs in ``design.json``.
      - bench ``test=range`` (out-of-range reads and writes at the chosen
        size, bases near the top) and ``test=random`` on two seeds
 
-Checked and found sound in the same review: the port budget arithmetic, the
+Second review
+-------------
+
+A second review of the plan and the requirements, after the base revision
+was signed off, worked three more cases through it. Each was then tested on
+the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 9
+     - ``rst_n`` falls a few picoseconds before a ``clk`` edge in traffic.
+       The synchroniser's output, cleared at once, changed between edges,
+       and the core reset register and the ``issue_ready`` register both
+       sampled it. One could take the change and the other miss it, so a
+       word could be taken in the cycle whose closing edge resets the logic,
+       and the core reset register could go metastable.
+     - high
+     - Two plain register stages behind each asynchronously cleared pair
+       make the assertion synchronous. The core reset register and the
+       ``issue_ready`` clear sample the last stage, in both domains. Every
+       reset edge of the specification moved by two cycles.
+     - bench assertion that a synchronised copy of each reset changes only
+       at a rising clock edge, tied to ``issue_ready``, ``operand_valid``
+       and ``ring_out_valid`` (it fired at all 18 resets of the previous
+       RTL), ``test=reset_phase``, ``test=core_reset``, ``test=ring_reset``,
+       sign-off ``crossings``
+   * - 10
+     - A uniform operation writing entry 5 is taken in cycle 0 and writes
+       the file at the end of cycle 4. A scalar writeback of entry 5
+       presented in cycle 1 lands first and is overwritten, while the
+       ordering rules promised later readers the writeback. Stalls move the
+       uniform write by up to three cycles, which the scheduler cannot see.
+     - medium
+     - The specification now states the outcome over the whole window: for
+       a word taken in cycle ``a``, a writeback presented up to ``a+3`` is
+       overwritten, one from ``a+7`` on is kept, and in ``a+4`` to ``a+6``
+       the later write wins, so the scheduler must avoid those cycles. The
+       RTL already behaved so, and the model predicts every case exactly.
+     - bench scalar order cases in ``test=scalar`` (writeback at ``a+1`` to
+       ``a+8`` with no stall and with the longest stall), ``test=random``
+   * - 11
+     - The die is no multiple of the 50 um bump pitch, so the 128 copies see
+       6 to 12 bumps of a rail. Sign-off fed one favourable alignment (nine
+       VDD bumps), while a copy with six bumps, the last column 46 um from
+       the east edge, read 3.11% in the grid stage's analysis.
+     - high
+     - The ``pdn`` stage sweeps each rail's bump offset and signs off the
+       worst one. M6 straps widened to 0.544 um, M8 and M9 to 2.0 um every
+       6.0 um, which brought the worst case to 2.81% in the stage.
+     - flow stage ``pdn`` (report ``bump_offsets.txt``), sign-off ``ir``
+       with the worst offset's feed points (runs 8 and 9), CI's feed-point
+       check
+
+Checked and found sound in the first review: the port budget arithmetic, the
 bank-and-row mapping, the macro's timing figures against its Liberty, the
 issue word's field count, the pin counts against the edges, write forwarding
 at the meeting edge, scan chains kept within one clock domain, and the ECO's

@@ -369,8 +369,30 @@ Packed-write revision
 ---------------------
 
 The write stage keeps one mask register per half lane in each column (four
-per column, sixteen in all), loaded alike in this revision and kept apart in
-synthesis. The packed-write ECO adds two registers for ``wb_half`` at the
-east edge, on an existing clock leaf and scan chain, and an AND gate in front
-of each half-lane mask register, which is tens of cells. Free sites are left
-beside those registers.
+per column, sixteen in all), loaded alike in the base revision and kept
+apart in synthesis. The packed-write revision adds two registers for
+``wb_half`` in the write stage and qualifies each half-lane mask register:
+a low half is written unless ``wb_half`` is ``2'b10``, a high half unless it
+is ``2'b01``.
+
+The base revision's RTL, scripts and database stay as they are. The change
+is made twice, from the same description:
+
+* ``eco/packed_write_rtl.patch`` and ``eco/packed_write_bench.patch`` are
+  applied by ``make eco`` to copies of the sources in ``build/eco/src``. The
+  patched RTL is synthesized for the ECO's equivalence check, and the patched
+  bench runs in its sign-off.
+* ``flow/eco.tcl`` makes the same change on the base's final database. It
+  places two scan flip-flops beside the write-stage register nearest the
+  ``wb_half`` pins, on that register's clock leaf (the write stage's gated
+  clock) and just ahead of it in its scan chain, so the chain keeps its
+  polarity. Each column gets two inverters and four ``OA21x2`` gates in front
+  of its mask registers. Fill is taken out, every base cell is locked, the
+  new cells are legalised, and only the new paths are repaired (buffers for
+  slew, and hold buffers on paths that miss, with no resizing of base cells).
+  An incremental global route follows, and the base's own route and final
+  stages finish the layout.
+
+The macros, the power grid, the pins and the clock tree are unchanged, and
+the ECO's sign-off configuration checks that with a ``[frozen]`` table
+against the base's final database and a goal of at most 300 added cells.
