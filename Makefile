@@ -221,6 +221,14 @@ scan-sim:
 xcheck:
 	tests/run_netsim xcheck $(NETLIST)
 
+# The repair stage's checks on copies of the placed database, undamaged and with each bad case in
+# tests/cases. Like the simulations, they never rebuild the layout.
+FLOW_CASE_THREADS ?= 4
+.PHONY: flow-cases
+flow-cases: private PNR_THREADS = $(FLOW_CASE_THREADS)
+flow-cases:
+	LAYOUT='$(LAYOUT)' PNR_THREADS=$(PNR_THREADS) tests/run_flow_cases
+
 # Hand-off views for chip integration
 # The layout is read as it stands and never rebuilt from here, so its files are hashed into a stamp
 # rather than named as prerequisites. Another revision's views come from its own folders, for
