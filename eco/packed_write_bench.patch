@@ -40,7 +40,7 @@
    bit [7:0] wave_lock = 8'h00;
    int recent_scalar [$];
    bit [8:0] recent_vector [$];
-@@ -537,6 +539,11 @@
+@@ -539,6 +541,11 @@
      endcase
    endfunction
  
@@ -52,7 +52,7 @@
    task automatic random_writebacks(bit [95:0] word, bit word_presented);
      wb_valid = 0;
      wb_scalar_valid = 0;
-@@ -547,6 +554,7 @@
+@@ -549,6 +556,7 @@
      wb_scalar_data = rng.next();
      wb_scalar_wave = rng.next();
      wb_scalar_reg = rng.next();
@@ -60,7 +60,7 @@
  
      if (rng.chance(vector_wb_percent)) begin
        for (int attempt = 0; attempt < 6; attempt++) begin
-@@ -622,6 +630,7 @@
+@@ -624,6 +632,7 @@
        wb_wave = item.wave;
        wb_reg = item.reg_number;
        wb_data = item.data;
@@ -68,7 +68,7 @@
        wb_scalar_valid = item.scalar_valid;
        wb_scalar_wave = item.scalar_wave;
        wb_scalar_reg = item.scalar_register;
-@@ -633,9 +642,9 @@
+@@ -635,9 +644,9 @@
        wb_scalar_valid = 0;
        wb_data = {rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next()};
        wb_mask = rng.next();
@@ -79,7 +79,7 @@
  
      taken = issue_valid && model.exp_ready;
      if (window_on) begin
-@@ -643,7 +652,7 @@
+@@ -645,7 +654,7 @@
        if (taken && issue_data[32]) window_uniform++;
      end
  
@@ -88,7 +88,7 @@
                      wb_scalar_valid, wb_scalar_data, wb_scalar_wave, wb_scalar_reg);
      if (taken && latency_check && model.stage.size() > 0) model.stage[model.stage.size() - 1].expect_six = 1;
      if (taken && queued) begin
-@@ -1337,6 +1346,120 @@
+@@ -1339,6 +1348,120 @@
      reuse_percent = 70;
      run_traffic(800);
      wait_idle();
@@ -209,7 +209,7 @@
    endtask
  
    task automatic test_ring();
-@@ -1617,6 +1740,7 @@
+@@ -1619,6 +1742,7 @@
  
    task automatic test_random();
      set_traffic(0);
@@ -217,7 +217,7 @@
      idle_percent = 8;
      same_bank_percent = 30;
      scalar_percent = 30;
-@@ -1653,6 +1777,7 @@
+@@ -1655,6 +1779,7 @@
      bit [1:0] status;
      bit [31:0] value;
      set_traffic(0);
@@ -225,7 +225,7 @@
      vector_wb_percent = 90;
      scalar_wb_percent = 90;
      empty_percent = 3;
-@@ -2017,6 +2142,7 @@
+@@ -2019,6 +2144,7 @@
        "bank": test_bank();
        "scalar": test_scalar();
        "forward": test_forward();

@@ -288,27 +288,29 @@ module tarweed_rf_tb;
     else $error("issue_ready high in a cycle whose edge resets the logic");
 
   // issue_ready is cleared straight from the synchronised reset, and the
-  // logic one edge later
+  // logic one edge later. A gate-level run starts from random state, and the
+  // copy's plain stages hold the reset only after the second edge, so these
+  // checks wait for edge 6.
   property ready_follows_reset;
-    @(posedge clk) disable iff (!reset_seen) core_reset_copy |=> !issue_ready;
+    @(posedge clk) disable iff (!reset_seen || core_edges < 6) core_reset_copy |=> !issue_ready;
   endproperty
   ready_cleared: assert property (ready_follows_reset)
     else $error("issue_ready high after an edge at which the synchronised core reset was 1");
 
   property ready_after_reset;
-    @(posedge clk) disable iff (!reset_seen) $fell(core_reset_copy) |=> issue_ready;
+    @(posedge clk) disable iff (!reset_seen || core_edges < 6) $fell(core_reset_copy) |=> issue_ready;
   endproperty
   ready_released: assert property (ready_after_reset)
     else $error("issue_ready low after the synchronised core reset ended");
 
   property operands_follow_reset;
-    @(posedge clk) disable iff (!reset_seen) $past(core_reset_copy, 2) |-> !operand_valid;
+    @(posedge clk) disable iff (!reset_seen || core_edges < 6) $past(core_reset_copy, 2) |-> !operand_valid;
   endproperty
   operands_cleared: assert property (operands_follow_reset)
     else $error("operand_valid high two edges after the synchronised core reset");
 
   property ring_follows_reset;
-    @(posedge ring_clk) disable iff (!ring_reset_seen) $past(ring_reset_copy, 2) |-> !ring_out_valid;
+    @(posedge ring_clk) disable iff (!ring_reset_seen || ring_edges < 6) $past(ring_reset_copy, 2) |-> !ring_out_valid;
   endproperty
   ring_cleared: assert property (ring_follows_reset)
     else $error("ring_out_valid high two ring edges after the synchronised ring reset");
