@@ -64,8 +64,10 @@ proc new_net {name} {
 }
 
 # Half-select registers
-# They sit beside the write-stage register nearest the wb_half pins, take its clock leaf (the
-# write stage's gated clock) and its scan enable, and go into its scan chain just ahead of it.
+# They sit beside the write-stage register nearest the wb_half pins, take its clock leaf (the write
+# stage's gated clock) and its scan enable, and go into its scan chain just ahead of it. Their names
+# are the synthesized netlist's, with the brackets escaped as in every register name of the
+# database: with bare brackets the parasitics missed their pins.
 set pin_x 0
 set pin_y 0
 foreach bit {0 1} {
@@ -96,11 +98,11 @@ set scan_input [[pin_of $anchor SI] getNet]
 set half_n {}
 set flops {}
 foreach bit {0 1} {
-  set flop [new_cell SDFHx1_ASAP7_75t_L "u_write.write_half\[$bit\]\$_DFF_P_" $anchor_x $anchor_y]
+  set flop [new_cell SDFHx1_ASAP7_75t_L "u_write.write_half\\\[$bit\\\]\$_DFF_P_" $anchor_x $anchor_y]
   [pin_of $flop CLK] connect $leaf
   [pin_of $flop SE] connect $scan_enable
   [pin_of $flop D] connect [[$block findBTerm "wb_half\[$bit\]"] getNet]
-  set output [new_net "u_write.write_half_n\[$bit\]"]
+  set output [new_net "u_write.write_half_n_$bit"]
   [pin_of $flop QN] connect $output
   lappend half_n $output
   lappend flops $flop
@@ -139,7 +141,7 @@ foreach column {0 1 2 3} {
   foreach bit {0 1} inverse $half_n {
     set inverter [new_cell INVx1_ASAP7_75t_L "eco_col${column}_half$bit" $centre_x $centre_y]
     [pin_of $inverter A] connect $inverse
-    set net [new_net "u_col$column.u_write.half\[$bit\]"]
+    set net [new_net "u_col$column.u_write.half_$bit"]
     [pin_of $inverter Y] connect $net
     lappend half_true $net
     incr added
@@ -159,7 +161,7 @@ foreach column {0 1 2 3} {
       [pin_of $gate A2] connect $high
     }
     [pin_of $gate B] connect $lanes
-    set qualified [new_net "u_col$column.u_write.stage2_halves_d\[$half\]"]
+    set qualified [new_net "u_col$column.u_write.stage2_halves_d_$half"]
     [pin_of $gate Y] connect $qualified
     [pin_of $register D] connect $qualified
     incr added

@@ -12,7 +12,7 @@ gds = "$layout/final.gds"
 # The ECO starts from the signed-off base layout. Its cells may not move, and the macros, the power
 # grid, the pins and the clock tree stay as they are; the new registers join an existing leaf.
 [frozen]
-start = "build/pnr/10_final.odb"
+start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_write.write_half*"]
 reason = "the two wb_half registers are new sinks on the write stage's clock leaf"
