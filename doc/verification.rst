@@ -195,7 +195,11 @@ and at 3012 ns the flag arrived and the node cancelled the request, so the
 fetch answered status 2. For a write, the value would be written while the
 answer says the request was cancelled by a core reset. The model already
 allows the refusal in this window, so the bench repeats a cancelled request
-and counts the repeats. This is open with the RTL and the specification.
+and counts the repeats. The specification now states this outcome
+(interface specification, "Requests and answers"): every access is
+idempotent, so software repeats a refused request. A protocol in which the
+core itself answers a request that it found after its reset would avoid the
+refusal, and is not built.
 
 Packed-write revision
 ---------------------
