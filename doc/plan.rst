@@ -388,8 +388,8 @@ is made twice, from the same description:
   clock) and just ahead of it in its scan chain, so the chain keeps its
   polarity. Each column gets two inverters and four ``OA21x2`` gates in front
   of its mask registers. Fill is taken out, every base cell is locked, the
-  new cells are legalised, and only the new paths are repaired (buffers for
-  slew, and hold buffers on paths that miss, with no resizing of base cells).
+  new cells are legalised, and only paths that miss are repaired, by buffers
+  and without moving or shrinking any base cell.
   An incremental global route follows, and the base's own route and final
   stages finish the layout.
 

@@ -97,3 +97,47 @@ macros. The records beside this file give the cause and the fix.
      - 39,715
      - 6,523
      - ``r07_signoff_pass.rst``
+   * - 8
+     - 8a79be5
+     - drop at every bump offset on the run 7 grid; VDD 3.11% in the ``pdn`` stage, sign-off 2.57% at a nearby offset
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 39,715
+     - 6,523
+     - ``r08_bump_offset.rst``
+   * - 9
+     - 3f6f0bf
+     - synchronous reset assertion, grid for the worst bump offset, to GDS; whole sign-off FAIL on ``gatesim`` only (bench power-up)
+     - +187
+     - 0
+     - +13.3 SS, +6.5 FF
+     - 0
+     - 0 (DRC 0)
+     - 39,551
+     - 6,532
+     - ``r09_reset_and_grid.rst``
+   * - 10
+     - 73a4dc3
+     - packed-write ECO on the run 9 database (43 cells added), to GDS; ECO sign-off SIGNOFF PASS
+     - +187
+     - 0
+     - +16.2 SS, +6.5 FF
+     - 0
+     - 0 (DRC 0)
+     - 39,594
+     - 6,536
+     - ``r10_packed_write_eco.rst``
+   * - 11
+     - 73a4dc3
+     - base whole sign-off of the run 9 layout after the bench fix, SIGNOFF PASS
+     - +187
+     - 0
+     - +13.3 SS, +6.5 FF
+     - 0
+     - 0 (DRC 0)
+     - 39,551
+     - 6,532
+     - ``r11_signoff_pass.rst``

@@ -49,5 +49,19 @@ endpoints                                              setup repair resized 617 
 Sign-off
 --------
 
-See the table in ``index.rst`` and the README for the whole sign-off of this
-layout with ``signoff/tarweed_rf_eco.toml``.
+The whole sign-off of this layout with ``signoff/tarweed_rf_eco.toml`` gave
+SIGNOFF PASS (29 checks, both modes, SS, TT and FF)::
+
+    PASS  frozen  ports, pins, pin_order, outline, placement, clock_tree: 0 changes
+    frozen figures: cells_added 43, cells_removed 0, cells_resized 1, cells_moved 0, nets_rerouted 290
+    PASS  goals   cells_added 43 (at most 300)
+    PASS  equiv   the final netlist against the synthesized patched RTL
+    setup/func/SS 0.18687 ns, hold/func/SS 0.016162 ns, hold/func/FF 0.006463 ns
+    drop/VDD 2.3926 %, drop/VSS 1.9057 %
+
+The resized cell is a base cell: hold repair made ``input2831``, the input
+buffer of ``wb_data[5]``, a ``BUFx2`` instead of a ``BUFx6f``. That path
+(``wb_data[5]`` to ``u_write.write_data[5]``) was the base's worst hold
+endpoint at SS (+13.3 ps) and read under the 5 ps margin on the routed
+estimate. No base cell moved, so the frozen placement holds, and the change
+counts neither as added nor as moved.
