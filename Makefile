@@ -237,9 +237,9 @@ HANDOFF_PNR ?= $(BUILD)/pnr
 HANDOFF_OUT ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_RUN = $(HANDOFF_OUT)/run
-HANDOFF_BLOCK = $(addprefix $(HANDOFF_OUT)/$(DESIGN),.lef .spef .sdc)
+HANDOFF_BLOCK = $(addprefix $(HANDOFF_OUT)/$(DESIGN),.lef .spef .sdc .v)
 HANDOFF_LIBS = $(foreach corner,slow typical fast,$(HANDOFF_OUT)/$(DESIGN)_$(corner).lib)
-HANDOFF_COPIES = $(addprefix $(HANDOFF_OUT)/$(DESIGN),.v .gds)
+HANDOFF_COPIES = $(addprefix $(HANDOFF_OUT)/$(DESIGN),.gds)
 
 .PHONY: handoff
 handoff: $(HANDOFF_RUN)/check.log

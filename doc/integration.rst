@@ -24,7 +24,7 @@ View                       Contents
 ``tarweed_rf_slow.lib``    timing model at SS (0.63 V, 100 C), from the extracted layout
 ``tarweed_rf_typical.lib`` timing model at TT
 ``tarweed_rf_fast.lib``    timing model at FF
-``tarweed_rf.v``           final netlist, with fill and tap cells
+``tarweed_rf.v``           final netlist, without fill and tap cells
 ``tarweed_rf.spef``        extracted parasitics (the kit has one set of extraction rules)
 ``tarweed_rf.sdc``         functional constraints as written out by the timer, with the port
                            delays already referred to the registers' clock arrival

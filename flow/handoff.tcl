@@ -49,6 +49,10 @@ if {$step eq "block"} {
   check_view $sdc
   stage_log $stage "slack at $corner: [slack_summary]"
 
+  # Netlist without the physical-only cells, which have no timing views
+  write_verilog -remove_cells [concat $fill_cells $tap_cell] $out_dir/$design.v
+  check_view $out_dir/$design.v
+
   # Abstract
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
   check_view $out_dir/$design.lef
