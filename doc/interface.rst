@@ -479,8 +479,9 @@ is reset at every edge from P1 + 3 through Q1 + 4. It ignores
 takes packets again from edge Q1 + 5. A ring reset clears the open request and
 the fetch status (to none). A request taken at edge P1 + 2 is still answered,
 with status 0 if the node accepts it, but the reset clears it at that edge, so
-it never reaches the core and a later fetch answers none. A request that has already reached the core
-still completes there, and its acknowledge is dropped. The node then refuses
+it never reaches the core and a later fetch answers none. A request that
+has already reached the core still completes there, and its acknowledge is
+dropped. The node then refuses
 requests (status 2) until it has seen that the core is out of reset and the
 previous handshake is idle, which takes at least two ``ring_clk`` cycles.
 
