@@ -141,3 +141,14 @@ macros. The records beside this file give the cause and the fix.
      - 39,551
      - 6,532
      - ``r11_signoff_pass.rst``
+   * - 12
+     - 8bbc5ca
+     - ``make signoff`` as one command: both revisions SIGNOFF PASS, netlist checks pass
+     - +187
+     - 0
+     - +13.3 SS, +6.5 FF
+     - 0
+     - 0 (DRC 0)
+     - 39,551 (ECO 39,594)
+     - 6,532 (ECO 6,536)
+     - ``r11_signoff_pass.rst``

@@ -31,6 +31,14 @@ project's own netlist checks passed on both final netlists: scan shift
 through all eight chains (1,297 to 1,299 flops on ``clk``, 82 on
 ``ring_clk``) and the four-state reset check, each with its bad case failing.
 
-Not run here: ``make signoff`` as one command. Its steps (both builds, both
-sign-offs and the netlist checks) were run one by one, in the same order and
-with the same commands.
+Run 12 then ran ``make signoff`` as one command (``SIGNOFF_JOBS=8``) on
+commit 8bbc5ca's checkout. Nothing was rebuilt, since no stage's inputs had
+changed, and it took 51 minutes::
+
+    SIGNOFF PASS tarweed_rf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tarweed_rf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    scan shift: PASS, 8 chains        (base, then ECO)
+    four-state reset: PASS            (base, then ECO)
+
+The ECO's ``record`` check now compares with the figures that run 10
+recorded, and passes.
