@@ -84,3 +84,14 @@ min = 1.0
 [[goal]]
 figure = "bench_uniform_ops_per_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze: 48% starting utilisation, near-square
+[[goal]]
+figure = "die_area_um2"
+max = 20776
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 0.8
+max = 1.25
