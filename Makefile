@@ -36,6 +36,11 @@ $(SYN)/synth.v: $(SYN)/inputs.stamp
 
 synth: $(SYN)/synth.v
 
+# Synchroniser stages by their wrapper instances, for the scan stages
+$(SYN)/synchronisers.tcl: $(RTL_FILES) design.json scripts/synchronisers.py
+	@mkdir -p $(SYN)
+	python3 scripts/synchronisers.py design.json > $@.new && mv $@.new $@
+
 # Layout stages, each from the database of the one before
 $(PNR)/floorplan.stamp: $(SYN)/synth.v flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
@@ -47,7 +52,7 @@ $(PNR)/pdn.stamp: $(PNR)/1_floorplan.odb flow/pdn.tcl flow/feed_points.tcl $(FLO
 $(PNR)/2_pdn.odb: $(PNR)/pdn.stamp
 	$(call layout,flow/pdn.tcl)
 
-$(PNR)/scan_swap.stamp: $(PNR)/2_pdn.odb flow/scan_swap.tcl flow/scan_common.tcl $(FLOW_COMMON) FORCE
+$(PNR)/scan_swap.stamp: $(PNR)/2_pdn.odb flow/scan_swap.tcl flow/scan_common.tcl $(SYN)/synchronisers.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(PNR)/3_scan.odb: $(PNR)/scan_swap.stamp
 	$(call layout,flow/scan_swap.tcl)
@@ -57,7 +62,7 @@ $(PNR)/place.stamp: $(PNR)/3_scan.odb flow/place.tcl $(FLOW_COMMON) $(SDC_FILES)
 $(PNR)/4_global_place.odb: $(PNR)/place.stamp
 	$(call layout,flow/place.tcl)
 
-$(PNR)/scan_stitch.stamp: $(PNR)/4_global_place.odb flow/scan_stitch.tcl flow/scan_common.tcl $(FLOW_COMMON) FORCE
+$(PNR)/scan_stitch.stamp: $(PNR)/4_global_place.odb flow/scan_stitch.tcl flow/scan_common.tcl $(SYN)/synchronisers.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(PNR)/5_scan_stitch.odb: $(PNR)/scan_stitch.stamp
 	$(call layout,flow/scan_stitch.tcl)
@@ -166,7 +171,11 @@ $(ECO_SYN)/synth.v: $(ECO_SRC)/design.json tools/synth.tcl $(SDC_FILES)
 	$(call synthesize,$(DESIGN),$(ECO_SYN)/sources.f,$(SYNTH_SDC),$(ECO_SYN))
 	@grep -E '^(cells|registers|area|worst slack)' $(ECO_SYN)/synth.log
 
-$(ECO_PNR)/eco.stamp: $(PNR)/10_final.odb flow/eco.tcl flow/scan_common.tcl flow/checks.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(ECO_SYN)/synchronisers.tcl: $(ECO_SRC)/design.json scripts/synchronisers.py
+	@mkdir -p $(ECO_SYN)
+	python3 scripts/synchronisers.py $(ECO_SRC)/design.json > $@.new && mv $@.new $@
+
+$(ECO_PNR)/eco.stamp: $(PNR)/10_final.odb flow/eco.tcl flow/scan_common.tcl $(ECO_SYN)/synchronisers.tcl flow/checks.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
 $(ECO_PNR)/8_global_route.odb: $(ECO_PNR)/eco.stamp
 	$(call layout_at,flow/eco.tcl,$(ECO_PNR),$(ECO_SYN)/synth.v)

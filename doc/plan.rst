@@ -358,12 +358,34 @@ Test
 ----
 
 Full scan in eight chains: seven on ``clk`` and one on ``ring_clk``, so that
-no chain crosses a clock. The asynchronously cleared pairs of the reset
-synchronisers stay off the chains, and the plain stages behind them are
-scanned like any register. Every
-register group with an enable has an ``ICGx1_ASAP7_75t_L`` behind the
+no chain crosses a clock. Every flip-flop that the kit can scan is on a
+chain: the scan stage swaps each ``DFFHQN`` for the ``SDFH`` of its size.
+Every register group with an enable has an ``ICGx1_ASAP7_75t_L`` behind the
 ``clock_gate`` wrapper, with its test enable on ``scan_en``. While
 ``scan_en`` is high the banks' read and write enables are held low.
+
+Synchronisers are found by their wrapper instances, not by the shape of
+their fan-in: ``scripts/synchronisers.py`` walks the RTL's instance tree and
+lists each ``sync_cell`` and ``reset_sync`` with its first stage and the
+register that resolves it (``meta`` and ``stable``; in ``reset_sync`` also
+``settle`` and ``settled``). The stitch stage puts each scanned first stage
+directly ahead of its next stage in the same chain, so that its output feeds
+that one flip-flop (its ``D`` and ``SI``) and nothing else, and no chain ends
+on a first stage. The three ``sync_cell`` first stages are scanned this way;
+the ``crossings`` check of sign-off judges the result. The ring node's
+sixteen read-data capture registers (``u_ring_node.last_read``) are data
+registers behind a qualified crossing and sit on the ``ring_clk`` chain.
+
+These registers stay off the chains, and the floorplan and scan check
+(``scripts/check_floorplan``) fails on any plain flip-flop or latch of the
+placed or final design that is not in this list, or on a listed one that is
+missing or scanned. The table is ``flow/off_chain.csv``, which the check
+reads:
+
+.. csv-table::
+   :file: ../flow/off_chain.csv
+   :header-rows: 1
+   :widths: 30, 70
 
 Packed-write revision
 ---------------------

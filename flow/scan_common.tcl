@@ -27,31 +27,6 @@ proc clock_port {net} {
   return ""
 }
 
-# Clocks of the registers whose outputs reach a net through logic alone
-proc clocks_behind {net} {
-  global clocks_of_net
-  if {$net eq "NULL"} { return {} }
-  set key [$net getName]
-  if {[info exists clocks_of_net($key)]} { return $clocks_of_net($key) }
-  set clocks_of_net($key) {}
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} { return {} }
-  set cell [$driver getInst]
-  set master [$cell getMaster]
-  if {[$master isBlock]} { return {} }
-  if {[$master isSequential]} {
-    set clocks [list [register_clock $cell]]
-  } else {
-    set clocks {}
-    foreach iterm [$cell getITerms] {
-      if {[$iterm isInputSignal]} { lappend clocks {*}[clocks_behind [$iterm getNet]] }
-    }
-    set clocks [lsort -unique $clocks]
-  }
-  set clocks_of_net($key) $clocks
-  return $clocks
-}
-
 proc pin_of {inst name} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] eq $name} { return $iterm }
@@ -65,43 +40,26 @@ proc register_clock {inst} {
   clock_port [$clock_pin getNet]
 }
 
-# Registers that a net reaches through logic, up to a count
-proc registers_ahead {net limit} {
-  set found {}
-  set nets [list $net]
-  set seen {}
-  while {[llength $nets] && [llength $found] < $limit && [llength $seen] < 4000} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set cell [$iterm getInst]
-      if {[[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]} {
-        if {[lsearch -exact $found $cell] < 0} { lappend found $cell }
-        continue
-      }
-      foreach output [$cell getITerms] {
-        if {[$output isOutputSignal]} { lappend nets [$output getNet] }
-      }
-    }
-  }
-  return $found
+# A register's flat RTL name: the instance name without escapes and without synthesis's cell suffix
+proc register_name {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  regsub {\$_[A-Za-z0-9_]+_$} $name {} name
+  return $name
 }
 
-# First stage of a synchroniser: it captures from the other clock and feeds one register of its own clock
+# Synchroniser stages, found by their wrapper instances in the RTL (scripts/synchronisers.py writes
+# the list beside the synthesized netlist): each first stage and the register that resolves it
+set synchroniser_list [file join [file dirname $::env(SYNTH_NETLIST)] synchronisers.tcl]
+if {![file exists $synchroniser_list]} { error "no synchroniser list at $synchroniser_list" }
+source $synchroniser_list
+array unset sync_next_stage
+foreach pair $synchroniser_pairs {
+  lassign $pair first following
+  set sync_next_stage($first) $following
+}
+
+# First stage of a synchroniser: its output can change at any time, so only its next stage reads it
 proc is_first_sync_stage {inst} {
-  set data [pin_of $inst D]
-  if {$data eq "NULL"} { return 0 }
-  set own_clock [register_clock $inst]
-  set foreign 0
-  foreach clock [clocks_behind [$data getNet]] {
-    if {$clock ne "" && $own_clock ne "" && $clock ne $own_clock} { set foreign 1 }
-  }
-  if {!$foreign} { return 0 }
-  set output [pin_of $inst QN]
-  if {$output eq "NULL"} { return 0 }
-  set ahead [registers_ahead [$output getNet] 2]
-  expr {[llength $ahead] == 1 && [register_clock [lindex $ahead 0]] eq $own_clock}
+  global sync_next_stage
+  info exists sync_next_stage([register_name $inst])
 }

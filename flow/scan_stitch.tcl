@@ -10,14 +10,31 @@ set db [ord::get_db]
 
 set chains_by_clock {clk {0 1 2 3 4 5 6} ring_clk {7}}
 
-# Scan flops by clock, with their places
+# Scan flops by clock, with their places. A synchroniser's first stage is left out here and stitched
+# directly ahead of its next stage, so that its output feeds that one register and nothing else.
 set flops {}
+set first_stage_of {}
+set scan_names {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set clock [register_clock $inst]
   if {![dict exists $chains_by_clock $clock]} { stage_fail $stage "[$inst getName] has no known clock ($clock)" }
+  set name [register_name $inst]
+  dict set scan_names $name $clock
+  if {[is_first_sync_stage $inst]} {
+    dict set first_stage_of $sync_next_stage($name) $inst
+    continue
+  }
   lassign [$inst getLocation] x y
   dict lappend flops $clock [list $x $y $inst]
+}
+dict for {following first} $first_stage_of {
+  if {![dict exists $scan_names $following]} {
+    stage_fail $stage "synchroniser stage [$first getName] is scanned but its next stage $following is not"
+  }
+  if {[dict get $scan_names $following] ne [register_clock $first]} {
+    stage_fail $stage "synchroniser stages [$first getName] and $following are on different clocks"
+  }
 }
 
 # Each chain takes a band across the block, out to the east along its lower half and back along its
@@ -42,7 +59,16 @@ dict for {clock chains} $chains_by_clock {
     set chain [lindex $chains $index]
     set first [expr {$index * $total / $count}]
     set last [expr {($index + 1) * $total / $count - 1}]
-    set ordered [order_chain [lrange $members $first $last]]
+    set ordered {}
+    foreach member [order_chain [lrange $members $first $last]] {
+      set name [register_name [lindex $member 2]]
+      if {[dict exists $first_stage_of $name]} {
+        set stage_inst [dict get $first_stage_of $name]
+        lappend ordered [list {*}[$stage_inst getLocation] $stage_inst]
+        stage_log $stage "chain $chain: [$stage_inst getName] stitched directly ahead of its next stage $name"
+      }
+      lappend ordered $member
+    }
     if {[is_first_sync_stage [lindex $ordered end 2]]} { stage_fail $stage "chain $chain would end on a synchroniser's first stage" }
 
     # scan_in[chain] feeds the first SI; each QN feeds the next SI

@@ -1,4 +1,5 @@
-# Scan swap: each DFFHQN becomes the SDFH of its size, with SE on scan_en; SI is stitched after placement
+# Scan swap: each DFFHQN becomes the SDFH of its size, with SE on scan_en; SI is stitched after placement.
+# Registers of other cells (the asynchronously cleared reset synchroniser stages) stay plain.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan_common.tcl]
@@ -19,11 +20,6 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match ICG* $name]} {
       lappend kept "[$inst getName] ($name)"
     }
-    continue
-  }
-  # Synchroniser first stages stay plain, so no chain ends on one.
-  if {[is_first_sync_stage $inst]} {
-    lappend kept "[$inst getName] (synchroniser first stage)"
     continue
   }
   set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
