@@ -417,4 +417,10 @@ is made twice, from the same description:
 
 The macros, the power grid, the pins and the clock tree are unchanged, and
 the ECO's sign-off configuration checks that with a ``[frozen]`` table
-against the base's final database and a goal of at most 300 added cells.
+against the base's final DEF (ports, pins, pin order, outline, placement,
+clock tree, and the wiring of the supply-only layers V7, M8, V8 and M9) and
+a goal of at most 300 added cells. The M5 to M7 straps share their layers
+with signal wires, so ``scripts/check_supply_wiring`` compares the VDD and VSS
+special wiring of the two final DEFs piece by piece; ``make signoff`` runs it,
+and CI shows it failing on a copy with one strap moved
+(``tests/cases/strap_moved.sed``).

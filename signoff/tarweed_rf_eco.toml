@@ -14,6 +14,8 @@ gds = "$layout/final.gds"
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# layers that carry only the supplies; the M5 to M7 straps are held by scripts/check_supply_wiring
+layers = ["V7", "M8", "V8", "M9"]
 except = ["u_write.write_half*"]
 reason = "the two wb_half registers are new sinks on the write stage's clock leaf"
 
