@@ -201,18 +201,31 @@ eco_synth: $(ECO_SYN)/synth.v
 eco_route: $(ECO_PNR)/8_global_route.odb
 eco: $(ECO_PNR)/final.gds $(ECO_SYN)/synth.v
 
-# Sign-off of both revisions from the sources, then the project's own checks on both final netlists.
-# Every step runs, and the target fails if any of them failed.
-SIGNOFF_JOBS ?= 4
+# Sign-off of both revisions from the sources, then the project's own checks on both final netlists
+# and the ECO's supply wiring against the base's. The two sign-off runs go side by side, each with
+# SIGNOFF_JOBS jobs. Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 signoff: $(PNR)/final.gds eco check_floorplan check_final figures
 	@failed=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || failed=1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$(DESIGN).log 2>&1 & base=$$!; \
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$(DESIGN)_eco.log 2>&1 & eco=$$!; \
+	wait $$base || failed=1; wait $$eco || failed=1; \
+	cat $(BUILD)/signoff_$(DESIGN).log $(BUILD)/signoff_$(DESIGN)_eco.log; \
+	python3 scripts/check_supply_wiring $(PNR)/final.def $(ECO_PNR)/final.def || failed=1; \
 	tests/run_netsim scan $(PNR)/final.v $(PNR)/reports/scan_stitch.txt || failed=1; \
 	tests/run_netsim xcheck $(PNR)/final.v || failed=1; \
 	tests/run_netsim scan $(ECO_PNR)/final.v $(ECO_PNR)/reports/scan_stitch.txt || failed=1; \
 	tests/run_netsim xcheck $(ECO_PNR)/final.v || failed=1; \
 	test $$failed -eq 0
+
+# Release: the sign-off above with the release bars (nothing may be open), then the hand-off views of
+# both revisions, each built and read back. From a fresh clone it rebuilds every stage.
+.PHONY: release
+release: SIGNOFF_FLAGS = --release
+release: signoff
+	$(MAKE) handoff
+	$(MAKE) handoff HANDOFF_PNR=$(ECO_PNR) HANDOFF_OUT=$(ECO)/handoff
 
 # Placed netlist against the RTL, scan_en held low and the scan outputs left out
 equivalence: $(PNR)/placed.def
