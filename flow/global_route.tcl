@@ -40,6 +40,17 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+stage_log $stage "after the first repair: [slack_summary]"
+
+# The repair meets its margin on the estimate before legalisation and the second route, and the worst
+# hold paths (write stage to the columns' stage-2 registers, across clock gates) lose a few ps there.
+# A second round on the new estimate buffers only the ends that miss the margin, keeping nothing in
+# hand at the others (a round without -hold_missed_only padded 806 cells for 30 ends), and the route
+# is taken again.
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+detailed_placement
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
 global_connect
 
 # Results
