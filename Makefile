@@ -13,7 +13,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SDC_FILES := constraints/tarweed_rf.sdc constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 FLOW_COMMON := flow/config.tcl flow/setup.tcl
 
-.PHONY: all image_final congestion_map synth floorplan pdn scan_swap place scan_stitch repair cts global_route route final gds figures signoff check_floorplan check_final image equivalence clean FORCE
+.PHONY: all hold_report image_final congestion_map synth floorplan pdn scan_swap place scan_stitch repair cts global_route route final gds figures signoff check_floorplan check_final image equivalence clean FORCE
 all: $(PNR)/placed.def check_floorplan
 
 # Content stamps. A stamp holds the hashes of a stage's inputs and is rewritten only when they
@@ -201,6 +201,15 @@ eco_synth: $(ECO_SYN)/synth.v
 eco_route: $(ECO_PNR)/8_global_route.odb
 eco: $(ECO_PNR)/final.gds $(ECO_SYN)/synth.v
 
+# Hold buffers of a final layout by where they sit (shift, functional, port paths) and the clock leaves
+# and gates of their launch and capture registers; it reads the layout and never rebuilds it
+.PHONY: hold_report
+hold_report:
+	PNR_DIR=$(HOLD_PNR) openroad -exit -no_splash -threads 2 scripts/hold_buffers.tcl > $(HOLD_PNR)/logs/hold_buffers.log 2>&1 \
+		|| { tail -20 $(HOLD_PNR)/logs/hold_buffers.log; exit 1; }
+	@sed -n '/^hold buffers/,$$p' $(HOLD_PNR)/logs/hold_buffers.log
+HOLD_PNR ?= $(PNR)
+
 # Sign-off of both revisions from the sources, then the project's own checks on both final netlists
 # and the ECO's supply wiring against the base's. The two sign-off runs go side by side, each with
 # SIGNOFF_JOBS jobs. Every step runs, and the target fails if any of them failed.
@@ -226,6 +235,15 @@ release: SIGNOFF_FLAGS = --release
 release: signoff
 	$(MAKE) handoff
 	$(MAKE) handoff HANDOFF_PNR=$(ECO_PNR) HANDOFF_OUT=$(ECO)/handoff
+
+# The integration notes' release tables (pin order, macro power) from the base's final layout and its
+# sign-off power run; RELEASE_SOURCE names the run and commit, for example "run 13, commit abc1234"
+.PHONY: release_tables
+release_tables:
+	@test -n "$(RELEASE_SOURCE)" || { echo "give RELEASE_SOURCE"; exit 1; }
+	python3 scripts/release_tables.py --def $(PNR)/final.def --power $(BUILD)/signoff/$(DESIGN)/power/instances.tsv \
+		--limits signoff/$(DESIGN).limits.toml --source "$(RELEASE_SOURCE)" > doc/release_tables.rst.new
+	mv doc/release_tables.rst.new doc/release_tables.rst
 
 # Placed netlist against the RTL, scan_en held low and the scan outputs left out
 equivalence: $(PNR)/placed.def

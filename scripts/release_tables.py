@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+"""Writes the integration notes' release tables: the pin order of each edge, from a final DEF, and
+the macros' power, from sign-off's per-instance power report.
+
+    release_tables.py --def build/pnr/final.def --power build/signoff/tarweed_rf/power/instances.tsv \
+        --limits signoff/tarweed_rf.limits.toml --source "run N, commit C" > doc/release_tables.rst
+
+Pins are listed in order along each edge (west to east on the north and south edges, south to
+north on the east and west edges); consecutive bits of one bus in one direction form a range.
+"""
+
+import argparse
+import csv
+import re
+import sys
+import textwrap
+import tomllib
+
+
+def read_pins(path):
+    """(name, layer, x, y) of each signal pin, and the die box, in microns."""
+    pins = []
+    die = None
+    units = 1000
+    statement = []
+    section = False
+    with open(path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = int(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                die = [value / units for value in numbers[:4]]
+            elif words[0] == "PINS":
+                section = True
+                continue
+            elif words[:2] == ["END", "PINS"]:
+                break
+            if not section:
+                continue
+            statement.extend(words)
+            if statement[-1] != ";":
+                continue
+            text = " ".join(statement)
+            statement = []
+            name = text.split()[1].replace("\\", "")
+            if "+ USE POWER" in text or "+ USE GROUND" in text:
+                continue
+            layer = re.search(r"\+ LAYER (\S+)", text)
+            place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text)
+            if not layer or not place:
+                raise ValueError(f"pin {name} has no layer or place")
+            pins.append((name, layer.group(1), int(place.group(1)) / units, int(place.group(2)) / units))
+    if die is None or not pins:
+        raise ValueError(f"{path}: no DIEAREA or no pins")
+    return pins, die
+
+
+def edge_of(pin, die):
+    _, _, x, y = pin
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def ranges(names):
+    """Consecutive bits of one bus, counting up or down by one, as bus[a:b]."""
+    groups = []
+    for name in names:
+        match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+        bus, bit = (match.group(1), int(match.group(2))) if match else (name, None)
+        if groups and bit is not None and groups[-1][0] == bus and groups[-1][2] is not None:
+            last = groups[-1]
+            step = bit - last[2]
+            if abs(step) == 1 and (last[3] in (0, step)):
+                groups[-1] = (bus, last[1], bit, step)
+                continue
+        groups.append((bus, bit, bit, 0))
+    out = []
+    for bus, first, last, _ in groups:
+        if first is None:
+            out.append(bus)
+        elif first == last:
+            out.append(f"{bus}[{first}]")
+        else:
+            out.append(f"{bus}[{first}:{last}]")
+    return out
+
+
+def table(header, rows, widths):
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(c).ljust(w) for c, w in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--power", required=True, help="sign-off's power/instances.tsv")
+    parser.add_argument("--macro", default="fakeregfile_128x64")
+    parser.add_argument("--limits", required=True,
+                        help="the locked limits, whose macro_mw sign-off adds to each macro's Liberty power")
+    parser.add_argument("--source", required=True, help="the run and commit the figures come from")
+    args = parser.parse_args()
+
+    try:
+        with open(args.limits, "rb") as handle:
+            limits = tomllib.load(handle)
+        adder = limits["power"]["macro_mw"][args.macro] if "power" in limits else limits["macro_mw"][args.macro]
+        pins, die = read_pins(args.def_file)
+        with open(args.power, newline="") as handle:
+            rows = [row for row in csv.DictReader(handle, delimiter="\t") if row["cell"] == args.macro]
+    except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
+        sys.exit(f"release_tables.py: {error}")
+    if not rows:
+        sys.exit(f"release_tables.py: no {args.macro} in {args.power}")
+
+    out = [".. Generated by scripts/release_tables.py; do not edit. Figures from "
+           + args.source + ".", ""]
+    out += ["Pin order", "~~~~~~~~~", "",
+            f"From the final DEF of {args.source}. Along the north and south edges the pins run west to "
+            "east, along the east and west edges south to north. Consecutive bits of a bus form a range, "
+            "written in the order they are met.", ""]
+    for edge in ("north", "south", "east", "west"):
+        members = [pin for pin in pins if edge_of(pin, die) == edge]
+        along = 2 if edge in ("north", "south") else 3
+        members.sort(key=lambda pin: pin[along])
+        layers = sorted({pin[1] for pin in members})
+        first, last = members[0][along], members[-1][along]
+        out.append(f"**{edge}** ({len(members)} pins on {', '.join(layers)}, from {first:.3f} to {last:.3f} um):")
+        out.append("")
+        out += textwrap.wrap(", ".join(ranges([pin[0] for pin in members])), 96,
+                             initial_indent="    ", subsequent_indent="    ", break_on_hyphens=False)
+        out.append("")
+
+    out += ["Macro power", "~~~~~~~~~~~", "",
+            f"Per instance, from sign-off's power run of {args.source} (workload run, typical corner; "
+            f"the macro's view is typical-only, so these are estimates). Sign-off adds "
+            f"{adder:.1f} mW to each, as the specification asks.", ""]
+    body = []
+    total_liberty = 0.0
+    for row in sorted(rows, key=lambda r: r["instance"]):
+        liberty = 1000 * float(row["total_w"])
+        total_liberty += liberty
+        body.append((f"``{row['instance']}``", f"{1000 * float(row['internal_w']):.3f}",
+                     f"{1000 * float(row['switching_w']):.3f}", f"{1000 * float(row['leakage_w']):.3f}",
+                     f"{liberty:.3f}", f"{liberty + adder:.3f}"))
+    body.append((f"all {len(rows)}", "", "", "", f"{total_liberty:.1f}",
+                 f"{total_liberty + adder * len(rows):.1f}"))
+    out += table(["Instance", "Internal mW", "Switching mW", "Leakage mW", "Liberty mW", "Signed off mW"],
+                 body, [36, 11, 12, 10, 10, 13])
+    print("\n".join(out))
+
+
+if __name__ == "__main__":
+    main()
