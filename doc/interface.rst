@@ -83,25 +83,25 @@ the output of a register, so it never depends on ``issue_valid`` in the same
 cycle. The word has a vector part and a uniform part, which are independent
 and may each be absent.
 
-============  ==============  =================================================
-Bits          Field           Meaning
-============  ==============  =================================================
-0             ``v_valid``     the word carries a vector operation
-3:1           ``v_wave``      wave of the vector operation
-4+8*i         ``src_valid``   source ``i`` (0, 1, 2) is used
-5+8*i         ``src_scalar``  source ``i`` is a scalar register, broadcast to all lanes
-11+8*i:6+8*i  ``src_reg``     register number of source ``i``
-31:28         reserved        ignored
-32            ``u_valid``     the word carries a uniform operation
-35:33         ``u_wave``      wave of the uniform operation
-39:36         ``u_op``        opcode, table below
-40            ``u_imm``       operand B is ``u_imm_value``, not a register
-46:41         ``u_src_a``     scalar register of operand A
-52:47         ``u_src_b``     scalar register of operand B, unused when ``u_imm`` is 1
-58:53         ``u_dst``       scalar register written with the result
-63:59         reserved        ignored
-95:64         ``u_imm_value`` 32-bit immediate
-============  ==============  =================================================
+============  ===============  =================================================
+Bits          Field            Meaning
+============  ===============  =================================================
+0             ``v_valid``      the word carries a vector operation
+3:1           ``v_wave``       wave of the vector operation
+4+8*i         ``src_valid``    source ``i`` (0, 1, 2) is used
+5+8*i         ``src_scalar``   source ``i`` is a scalar register, broadcast to all lanes
+11+8*i:6+8*i  ``src_reg``      register number of source ``i``
+31:28         reserved         ignored
+32            ``u_valid``      the word carries a uniform operation
+35:33         ``u_wave``       wave of the uniform operation
+39:36         ``u_op``         opcode, table below
+40            ``u_imm``        operand B is ``u_imm_value``, not a register
+46:41         ``u_src_a``      scalar register of operand A
+52:47         ``u_src_b``      scalar register of operand B, unused when ``u_imm`` is 1
+58:53         ``u_dst``        scalar register written with the result
+63:59         reserved         ignored
+95:64         ``u_imm_value``  32-bit immediate
+============  ===============  =================================================
 
 The source fields of source 0 are bits 11:4, of source 1 bits 19:12, of
 source 2 bits 27:20. Source fields and the uniform fields are ignored when

@@ -1,5 +1,5 @@
 Run 6: power grid for the sign-off load
-======================================
+=======================================
 
 Run 5 failed ``ir`` on VSS::
 
