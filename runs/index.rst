@@ -152,3 +152,36 @@ macros. The records beside this file give the cause and the fix.
      - 39,551 (ECO 39,594)
      - 6,532 (ECO 6,536)
      - ``r11_signoff_pass.rst``
+   * - 13
+     - f697783
+     - full scan (9,184 of 9,188 flip-flops) and a second hold round at global route; both revisions SIGNOFF PASS, figures recorded
+     - +141.8 (ECO +144.6)
+     - 0
+     - +13.4 SS, +4.3 FF
+     - 0
+     - 0 (DRC 0)
+     - 40,544
+     - 6,619
+     - ``r13_full_scan.rst``
+   * - 14
+     - f697783
+     - release 1.0: ``make release`` from a fresh clone, every stage rebuilt, both revisions SIGNOFF PASS with ``--release``, hand-off views of both
+     - +141.8 (ECO +144.6)
+     - 0
+     - +13.4 SS, +4.3 FF
+     - 0
+     - 0 (DRC 0)
+     - 40,544 (ECO 40,585)
+     - 6,619 (ECO 6,623)
+     - ``r14_release.rst``
+   * - 15
+     - f697783 and a change in a separate work tree
+     - experiment: scan stitch by clock gate, to GDS with three threads; not signed off, not taken
+     - +192.8 (flow's extraction)
+     - 0
+     - +6.0 FF (flow's extraction)
+     - 0
+     - 0 (router)
+     - 37,899
+     - n/a
+     - ``r15_stitch_by_clock_gate.rst``
