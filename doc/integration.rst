@@ -16,20 +16,20 @@ into ``build/handoff/``, and
 those of the packed-write revision. Both revisions have the same outline,
 pins, grid and clock tree.
 
-=========================  =======================================================================
-View                       Contents
-=========================  =======================================================================
-``tarweed_rf.lef``         abstract: outline, signal pins on their edges, VDD and VSS on the M9
-                           straps, obstructions on M1 to M9
-``tarweed_rf_slow.lib``    timing model at SS (0.63 V, 100 C), from the extracted layout
-``tarweed_rf_typical.lib`` timing model at TT
-``tarweed_rf_fast.lib``    timing model at FF
-``tarweed_rf.v``           final netlist, without fill and tap cells
-``tarweed_rf.spef``        extracted parasitics (the kit has one set of extraction rules)
-``tarweed_rf.sdc``         functional constraints as written out by the timer, with the port
-                           delays already referred to the registers' clock arrival
-``tarweed_rf.gds``         layout; the sixteen macros are left as references without layout
-=========================  =======================================================================
+==========================  =======================================================================
+View                        Contents
+==========================  =======================================================================
+``tarweed_rf.lef``          abstract: outline, signal pins on their edges, VDD and VSS on the M9
+                            straps, obstructions on M1 to M9
+``tarweed_rf_slow.lib``     timing model at SS (0.63 V, 100 C), from the extracted layout
+``tarweed_rf_typical.lib``  timing model at TT
+``tarweed_rf_fast.lib``     timing model at FF
+``tarweed_rf.v``            final netlist, without fill and tap cells
+``tarweed_rf.spef``         extracted parasitics (the kit has one set of extraction rules)
+``tarweed_rf.sdc``          functional constraints as written out by the timer, with the port
+                            delays already referred to the registers' clock arrival
+``tarweed_rf.gds``          layout; the sixteen macros are left as references without layout
+==========================  =======================================================================
 
 Each timing model is written in a session with only its own corner loaded,
 and from constraints without a driving cell on the ports. Note that the
@@ -59,6 +59,9 @@ east    M4      318    ``wb_*``, ``wb_scalar_*``
 west    M4      17     ``scan_en``, ``scan_in``, ``scan_out``
 ======  ======  =====  ================================================================
 
+The exact order of every pin along each edge, from the release's final
+layout, is in the release tables at the end of this page.
+
 Signals use M1 to M7, and M8 and M9 carry only the supplies.
 
 Power
@@ -81,6 +84,7 @@ each ``fakeregfile_128x64``    2.0 mW by the specification; sign-off adds
                                this to its Liberty power at 850 MHz, about
                                6.7 mW in all
 the sixteen macros             about 107.6 mW as sign-off counts them
+                               (each instance in the release tables)
 block total (workload run)     see the README's table
 =============================  ===========================================
 
@@ -105,3 +109,15 @@ There are eight scan chains, seven on ``clk`` and one on ``ring_clk``, from
 ``scan_in[i]`` to ``scan_out[i]`` on the west edge. ``scan_en`` is shared.
 Chains shift at 100 MHz on both clocks. The scan flip-flops have only an
 inverting output, so a chain inverts when it has an odd number of flops.
+Every flip-flop is on a chain except the four asynchronously cleared stages
+of the two reset synchronisers, which the kit cannot scan (the plan's test
+section lists them). The chain lengths of each revision are in
+``build/pnr/reports/scan_stitch.txt`` and ``build/eco/pnr/reports/scan_stitch.txt``
+after a build; in release 1.0 the ``clk`` chains hold 1,297 to 1,299 flops
+(1,301 in chain 4 of the packed-write revision) and the ``ring_clk`` chain 100.
+
+Release 1.0 tables
+------------------
+
+.. include:: release_tables.rst
+

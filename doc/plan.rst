@@ -254,14 +254,14 @@ from the first synthesis at 48% utilisation (standard cells, taps and macros
 over the core area) and an aspect ratio of at most 1.25, and it is frozen at
 RTL freeze.
 
-=========  ===================  =====================================
-Item       Size                 Notes
-=========  ===================  =====================================
+=========  ====================  =====================================
+Item       Size                  Notes
+=========  ====================  =====================================
 core       154.872 x 130.140 um  20,155 um2, aspect ratio 1.19
 die        157.032 x 132.300 um  1.08 um margin on each side
 macros     4,494 um2
-cells      5,038 um2            after synthesis, with 135 um2 of taps
-=========  ===================  =====================================
+cells      5,038 um2             after synthesis, with 135 um2 of taps
+=========  ====================  =====================================
 
 That is 47.8% at the floorplan. Scan flops, repair and hold buffers bring it
 to 52.5% after placement (run 3). The width comes from the macro band, whose
@@ -353,6 +353,13 @@ taken from the tree about 60 ps ahead of the registers that drive them, to
 absorb the macros' 50 ps hold requirement with few hold buffers. We aim at
 30 ps of skew between registers and about 300 ps of insertion delay.
 ``ring_clk`` gets a small tree of its own in the north band.
+
+Hold is repaired to a 5 ps margin at both corners, after the tree and again
+on the global route's estimate. Legalisation and the second global route take
+a few picoseconds back from the worst paths (the write stage into the
+columns' stage-2 registers, across clock gates), so the global route stage
+repairs a second time, on the ends that miss the margin only, and routes
+again (run 13).
 
 Test
 ----
