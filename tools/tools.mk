@@ -15,6 +15,7 @@ synthesize = SYNTH_TOP=$(1) SYNTH_SOURCES=$(2) SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYN
 # Layout stages: one session a script, log checked for unmatched constraints. layout_at runs a
 # script in another layout folder with another netlist (the ECO revision).
 LAYOUT = laypnr -exit -no_splash -threads $(PNR_THREADS)
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 layout_at = mkdir -p $(2)/logs && PNR_DIR=$(2) PNR_THREADS=$(PNR_THREADS) SYNTH_NETLIST=$(3) \
 	$(LAYOUT) $(1) > $(2)/logs/$(basename $(notdir $(1))).log 2>&1; \
 	status=$$?; tools/check_log $(2)/logs/$(basename $(notdir $(1))).log $$status
