@@ -11,7 +11,7 @@ SYNTH_SDC := constraints/func.sdc
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SDC_FILES := constraints/tarweed_rf.sdc constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
-FLOW_COMMON := flow/config.tcl flow/setup.tcl
+FLOW_COMMON := flow/config.tcl flow/setup.tcl tools/layout_hooks.tcl
 
 .PHONY: all hold_report image_final congestion_map synth floorplan pdn scan_swap place scan_stitch repair cts global_route route final gds figures signoff check_floorplan check_final image equivalence clean FORCE
 all: $(PNR)/placed.def check_floorplan

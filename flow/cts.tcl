@@ -9,7 +9,7 @@ file delete $build_dir/reports/$stage.txt
 read_db $build_dir/6_placed.odb
 set block [ord::get_db_block]
 read_sdc $flow_sdc
-source $platform_dir/setRC.tcl
+use_extraction_estimates
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -26,9 +26,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Trees
-# Clock wires go on M5, which has under half the resistance of the kit's clock estimate.
-set_wire_rc -clock -layer M5
+# Trees, on wires estimated by the extraction rules
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters -max_skew $clock_skew_limit
 
 # A clock of few registers can be left without a tree
@@ -45,8 +43,7 @@ foreach port {clk ring_clk} {
 }
 
 set ::clock_tree_built 1
-read_sdc $flow_sdc
-estimate_parasitics -placement
+read_constraints_on_wires placement
 
 # Macro branch: its own balanced tree from the clock pin, with delay cells ahead of it until the
 # macros lead the flip-flops that drive them by macro_clock_lead. Its root cell sits beside the
@@ -118,7 +115,8 @@ report_clock_tree $build_dir/reports/clock_tree_cts.txt {slow fast}
 set leads [report_macro_clock_lead $build_dir/reports/macro_clock_cts.txt slow $macro_master clk]
 stage_log $stage [format "macro clock lead at the slow corner: %.1f to %.1f ps" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
-# Repair: setup at the slow corner, hold at both
+# Repair: setup at the slow corner, hold at both, with the port budgets on the finished tree
+read_constraints_on_wires placement
 stage_log $stage "before repair: [slack_summary]"
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -172,8 +172,7 @@ stage_log $stage "cells added by the change: $added"
 # Constraints only now: the SDC times an input port without loads against the ideal clock
 set ::clock_tree_built 1
 read_sdc $flow_sdc
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+use_extraction_estimates
 
 # Only the new cells move
 proc hold_base_cells {} {
@@ -214,16 +213,16 @@ proc reroute_changed_nets {} {
 }
 set changed [reroute_changed_nets]
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
-estimate_parasitics -global_routing
+read_constraints_on_wires global_routing
 stage_log $stage "after the change: [slack_summary], $changed nets to route"
 
 # Timing repair, with a second incremental route for what it adds. The base cells keep their
 # sizes and places, so repair may only add buffers on the paths that miss.
 global_route -start_incremental
 if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -few_cells -skip_cell_moves -skip_placing_again -skip_size_down -skip_vt_swap
+  repair_setup_in_place
 }
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again -skip_size_down
+repair_hold_in_place $hold_margin
 hold_base_cells
 detailed_placement
 release_base_cells

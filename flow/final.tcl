@@ -47,6 +47,8 @@ stage_log $stage "final design written"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+read_sdc $flow_sdc
+read_spef $build_dir/final.spef
 stage_log $stage "extracted: [slack_summary]"
 foreach row [report_clock_tree $build_dir/reports/clock_tree_final.txt {slow fast}] {
   lassign $row clock scene flops first last mean skew late

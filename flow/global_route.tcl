@@ -10,8 +10,7 @@ read_db $build_dir/7_cts.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $flow_sdc
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+use_extraction_estimates
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -30,7 +29,7 @@ foreach inst [$block getInsts] {
 
 # First route
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
-estimate_parasitics -global_routing
+read_constraints_on_wires global_routing
 stage_log $stage "routed estimate: [slack_summary]"
 
 # Repair on the routed estimate, then the whole route again, which takes seconds
@@ -45,9 +44,9 @@ stage_log $stage "after the first repair: [slack_summary]"
 # The repair meets its margin on the estimate before legalisation and the second route, and the worst
 # hold paths (write stage to the columns' stage-2 registers, across clock gates) lose a few ps there.
 # A second round on the new estimate buffers only the ends that miss the margin, keeping nothing in
-# hand at the others (a round without -hold_missed_only padded 806 cells for 30 ends), and the route
+# hand at the others (a round that also pads the ends that meet added 806 cells for 30 ends), and the route
 # is taken again.
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_hold_missed $hold_margin
 detailed_placement
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -6,7 +6,7 @@ set stage place
 file delete $build_dir/reports/$stage.txt
 read_db $build_dir/3_scan.odb
 read_sdc $flow_sdc
-source $platform_dir/setRC.tcl
+use_extraction_estimates
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -7,7 +7,7 @@ file delete $build_dir/reports/$stage.txt
 read_db $build_dir/5_scan_stitch.odb
 set block [ord::get_db_block]
 read_sdc $flow_sdc
-source $platform_dir/setRC.tcl
+use_extraction_estimates
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -30,6 +30,24 @@ if {[info exists timing_corners]} {
   foreach lib $slow_libs { read_liberty $lib }
 }
 
+# Steps that take the layout tool's own commands (use_extraction_estimates, repair_hold_missed,
+# repair_setup_in_place, repair_hold_in_place) come from the hooks in tools/
+if {![info exists ::env(LAYOUT_HOOKS)] || ![file exists $::env(LAYOUT_HOOKS)]} {
+  error "LAYOUT_HOOKS names no hook file"
+}
+source $::env(LAYOUT_HOOKS)
+
+# Port budgets count from the register nearest the mean clock arrival (at_mean_arrival in the
+# constraints), which is chosen when the constraints are read. They are read again here on the
+# present wires, as sign-off reads them after its extraction, and the wires are estimated again for
+# the loads that the constraints set. kind is placement or global_routing.
+proc read_constraints_on_wires {kind} {
+  global flow_sdc
+  estimate_parasitics -$kind
+  read_sdc $flow_sdc
+  estimate_parasitics -$kind
+}
+
 # Setup at the slow corner, hold at each corner, in ps
 proc slack_summary {} {
   set scenes [lmap scene [get_scenes] { $scene name }]

@@ -35,11 +35,13 @@ set height [expr {[$core dy] / double($dbu)}]
 set aspect [expr {max($width, $height) / min($width, $height)}]
 set share [expr {double($slvt) / $cells}]
 
-# Clocks on extracted wires
+# Clocks on extracted wires. The constraints come after the extraction, so that the port budgets
+# count from the register nearest the mean arrival on these wires, and the wires are read again for
+# the loads that they set.
 set ::clock_tree_built 1
-read_sdc $flow_sdc
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $pnr_dir/figures.spef
+read_sdc $flow_sdc
 read_spef $pnr_dir/figures.spef
 set rows [report_clock_tree $pnr_dir/reports/clock_tree_figures.txt {slow fast}]
 set leads {}

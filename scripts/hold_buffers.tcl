@@ -21,13 +21,22 @@ define_corners slow fast
 foreach corner {slow fast} {
   foreach lib [set ${corner}_libs] { read_liberty -corner $corner $lib }
 }
+# The constraints come after the wires, so that the port budgets count from the register nearest
+# the mean arrival on them (as sign-off reads them), and the wires are read again for the loads that
+# the constraints set.
 set ::clock_tree_built 1
-read_sdc $flow_sdc
 set routed 0
 foreach net [lrange [$block getNets] 0 200] { if {[$net getWire] ne "NULL"} { set routed 1; break } }
 if {$routed} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file join $pnr_dir hold_buffers.spef]
+  write_spef $spef
+  read_sdc $flow_sdc
+  read_spef $spef
 } else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  read_sdc $flow_sdc
   estimate_parasitics -placement
 }
 
