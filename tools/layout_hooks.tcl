@@ -9,9 +9,10 @@ proc use_extraction_estimates {} {
   set_extraction_rules_file $platform_dir/rcx_patterns.rules
 }
 
-# Hold repair of the ends that miss the margin alone, with nothing kept in hand at the others
-proc repair_hold_missed {margin} {
-  repair_timing -hold -hold_margin $margin -hold_missed_only
+# Hold repair of the ends that miss the margin alone, with nothing kept in hand at the others, and
+# no setup slack given below setup_keep
+proc repair_hold_missed {margin {setup_keep 0}} {
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_keep -hold_missed_only
 }
 
 # ECO repairs that leave the base's cells where they stand and at their sizes: setup by steps that
@@ -19,6 +20,7 @@ proc repair_hold_missed {margin} {
 proc repair_setup_in_place {} {
   repair_timing -setup -few_cells -skip_cell_moves -skip_placing_again -skip_size_down -skip_vt_swap
 }
-proc repair_hold_in_place {margin} {
-  repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves -skip_placing_again -skip_size_down
+proc repair_hold_in_place {margin {setup_keep 0}} {
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_keep -hold_missed_only -skip_cell_moves -skip_placing_again \
+    -skip_size_down
 }
