@@ -83,6 +83,10 @@ set slvt_share_limit 0.28
 # Repair
 set max_fanout 24
 set hold_margin 5
+# Hold repair may use the kit's delay cells, which the pattern *xp* above bars, and leaves every path
+# at least the setup target (120 ps) and 40 ps that routing may take back
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_setup_keep 160
 
 # Threads
 set threads [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]

@@ -1,4 +1,4 @@
-# Clock trees, the macros' early branch, port budgets against the built tree, and repair at both corners
+# Clock trees, the macros' early branch, port budgets against the built tree, and setup repair
 
 set timing_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
@@ -115,11 +115,11 @@ report_clock_tree $build_dir/reports/clock_tree_cts.txt {slow fast}
 set leads [report_macro_clock_lead $build_dir/reports/macro_clock_cts.txt slow $macro_master clk]
 stage_log $stage [format "macro clock lead at the slow corner: %.1f to %.1f ps" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
-# Repair: setup at the slow corner, hold at both, with the port budgets on the finished tree
+# Setup repair with the port budgets on the finished tree. Hold waits for the routed estimate: on
+# this placement estimate the clock arrivals spread half as much as once routed.
 read_constraints_on_wires placement
 stage_log $stage "before repair: [slack_summary]"
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 global_connect

@@ -1,4 +1,4 @@
-# Global routing, repair against the routed estimate at both corners, and a second route
+# Global routing, and repair against the routed estimate at both corners
 
 set timing_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
@@ -32,24 +32,25 @@ global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 read_constraints_on_wires global_routing
 stage_log $stage "routed estimate: [slack_summary]"
 
-# Repair on the routed estimate, then the whole route again, which takes seconds
+# Setup and electrical repair on the routed estimate, then the whole route again
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
-stage_log $stage "after the first repair: [slack_summary]"
+stage_log $stage "after setup repair: [slack_summary]"
 
-# The repair meets its margin on the estimate before legalisation and the second route, and the worst
-# hold paths (write stage to the columns' stage-2 registers, across clock gates) lose a few ps there.
-# A second round on the new estimate buffers only the ends that miss the margin, keeping nothing in
-# hand at the others (a round that also pads the ends that meet added 806 cells for 30 ends), and the route
-# is taken again.
-repair_hold_missed $hold_margin
-detailed_placement
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
-estimate_parasitics -global_routing
+# Hold repair of the ends that miss the margin, in rounds until the legal placement and its routes
+# meet it. The routes of untouched nets stay between rounds.
+unset_dont_use $hold_cells
+for {set round 1} {$round <= 4 && [worst_hold] < $hold_margin} {incr round} {
+  global_route -start_incremental
+  repair_hold_missed $hold_margin $hold_setup_keep
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion.rpt
+  estimate_parasitics -global_routing
+  stage_log $stage "after hold round $round: [slack_summary]"
+}
 global_connect
 
 # Results

@@ -48,6 +48,15 @@ proc read_constraints_on_wires {kind} {
   estimate_parasitics -$kind
 }
 
+# Worst hold slack over the corners, in ps
+proc worst_hold {} {
+  set worst 1e9
+  foreach scene [get_scenes] {
+    set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene [$scene name]] min]])}]
+  }
+  return $worst
+}
+
 # Setup at the slow corner, hold at each corner, in ps
 proc slack_summary {} {
   set scenes [lmap scene [get_scenes] { $scene name }]
