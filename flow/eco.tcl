@@ -191,7 +191,11 @@ hold_base_cells
 detailed_placement
 release_base_cells
 
-# Electrical repair of the new nets, then a route to time them on
+# Electrical repair of the new nets, then a route to time them on. The base cells are untouchable
+# through every repair, so that none is resized: a resized cell keeps its centre and so moves.
+foreach inst [$block getInsts] {
+  if {[dict exists $base_status [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 estimate_parasitics -placement
 repair_design
 hold_base_cells
@@ -226,6 +230,9 @@ repair_hold_in_place $hold_margin
 hold_base_cells
 detailed_placement
 release_base_cells
+foreach inst [$block getInsts] {
+  if {[dict exists $base_status [$inst getName]]} { $inst setDoNotTouch 0 }
+}
 set changed [reroute_changed_nets]
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
 estimate_parasitics -global_routing
@@ -252,7 +259,7 @@ foreach chain {0 1 2 3 4 5 6 7} {
     if {[string match SDFH* $master]} {
       set members [linsert $members 0 $inst]
       set net [[pin_of $inst SI] getNet]
-    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+    } elseif {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
       set net [[pin_of $inst A] getNet]
     } else {
       stage_fail $stage "chain $chain passes through [$inst getName] ($master)"

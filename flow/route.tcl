@@ -17,8 +17,8 @@ set violations [detailed_route_num_drvs]
 stage_log $stage "router violations: $violations"
 
 # Hold on the extracted routes. The ends that routing left under the margin get cells in the gaps
-# between the placed cells, which stay where they are, and only the nets that changed are routed
-# again.
+# between the placed cells, which keep their places and sizes, and only the nets that changed are
+# routed again.
 proc time_extracted_routes {} {
   global platform_dir flow_sdc build_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -36,8 +36,9 @@ for {set round 1} {$round <= 3 && [worst_hold] < $hold_margin} {incr round} {
   foreach net [$block getNets] { set routed_pins([$net getName]) [net_pins $net] }
   set routed_status {}
   foreach inst [$block getInsts] {
-    dict set routed_status [$inst getName] [$inst getPlacementStatus]
+    dict set routed_status [$inst getName] [list [$inst getPlacementStatus] [$inst isDoNotTouch]]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    $inst setDoNotTouch 1
   }
   global_route -start_incremental
   unset_dont_use $hold_cells
@@ -46,7 +47,9 @@ for {set round 1} {$round <= 3 && [worst_hold] < $hold_margin} {incr round} {
   set added 0
   foreach inst [$block getInsts] {
     if {[dict exists $routed_status [$inst getName]]} {
-      $inst setPlacementStatus [dict get $routed_status [$inst getName]]
+      lassign [dict get $routed_status [$inst getName]] status untouchable
+      $inst setPlacementStatus $status
+      $inst setDoNotTouch $untouchable
     } else {
       incr added
     }
