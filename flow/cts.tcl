@@ -45,24 +45,49 @@ foreach port {clk ring_clk} {
 set ::clock_tree_built 1
 read_constraints_on_wires placement
 
-# Macro branch: its own balanced tree from the clock pin, with delay cells ahead of it until the
-# macros lead the flip-flops that drive them by macro_clock_lead. Its root cell sits beside the
-# tree's first buffer and adds one pin to the port net, which shifts every register alike.
+# Macro branch: a root cell beside the tree's first buffer, which adds one pin to the port net and
+# so shifts every register alike, drives one buffer at each side of each macro column, and each of
+# these the clock pins of the two macros whose pins face it. Delay cells go ahead of the root until
+# the macros lead the flip-flops that drive them by macro_clock_lead.
 set clock_net [$block findNet clk]
 set first_buffer [[lindex [$clock_net getITerms] 0] getInst]
 lassign [$first_buffer getLocation] root_x root_y
-set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] macro_clock_root]
+set clock_master [[ord::get_db] findMaster $clock_root_buffer]
+set root [odb::dbInst_create $block $clock_master macro_clock_root]
 set macro_clock [odb::dbNet_create $block macro_clock]
 $macro_clock setSigType CLOCK
 [$root findITerm A] connect $clock_net
 [$root findITerm Y] connect $macro_clock
 $root setLocation $root_x $root_y
 $root setPlacementStatus PLACED
+
+set sides {}
 foreach inst $macros {
-  foreach name {rclk wclk} { [$inst findITerm $name] connect $macro_clock }
+  regexp {^u_col(\d+)} [string map {\\ {}} [$inst getName]] -> column
+  dict lappend sides "col${column}_[expr {[$inst getOrient] eq "MY" ? "east" : "west"}]" $inst
+}
+dict for {side members} $sides {
+  set buffer [odb::dbInst_create $block $clock_master macro_clock_$side]
+  set net [odb::dbNet_create $block macro_clock_$side]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $macro_clock
+  [$buffer findITerm Y] connect $net
+  set x_sum 0
+  set y_sum 0
+  foreach inst $members {
+    foreach name {rclk wclk} {
+      set iterm [$inst findITerm $name]
+      $iterm connect $net
+      lassign [$iterm getAvgXY] found x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+  }
+  set pins [expr {2 * [llength $members]}]
+  $buffer setLocation [expr {$x_sum / $pins}] [expr {$y_sum / $pins}]
+  $buffer setPlacementStatus PLACED
 }
 detailed_placement
-clock_tree_synthesis -clk_nets macro_clock -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters -max_skew $clock_skew_limit
 estimate_parasitics -placement
 
 proc mean_macro_lead {} {
