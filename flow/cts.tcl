@@ -67,7 +67,7 @@ foreach inst $macros {
   dict lappend sides "col${column}_[expr {[$inst getOrient] eq "MY" ? "east" : "west"}]" $inst
 }
 dict for {side members} $sides {
-  set buffer [odb::dbInst_create $block $clock_master macro_clock_$side]
+  set buffer [odb::dbInst_create $block $clock_master macro_clock_buffer_$side]
   set net [odb::dbNet_create $block macro_clock_$side]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $macro_clock
