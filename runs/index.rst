@@ -185,3 +185,91 @@ macros. The records beside this file give the cause and the fix.
      - 37,899
      - n/a
      - ``r15_stitch_by_clock_gate.rst``
+   * - 16
+     - 7e6e680
+     - estimates by the extraction rules, constraints read on the estimated wires; to global route (3,726 hold buffers)
+     - +196.6 (global route)
+     - 0
+     - +7.0 FF (global route)
+     - 0
+     - not run
+     - 39,686
+     - n/a
+     - ``r16_timing_view.rst``
+   * - 17
+     - 7e6e680 and variants of the repair in a separate work tree
+     - hold repair on the routed estimate: nine variants to global route, the last taken (1,151 hold buffers)
+     - +183.6 (global route)
+     - 0
+     - +5.1 FF (global route)
+     - 0
+     - not run
+     - 37,106
+     - n/a
+     - ``r17_hold_repair.rst``
+   * - 18
+     - 7e6e680 with the stitch change in a separate work tree
+     - scan chains ordered by clock gate, to global route (76 hold buffers on shift links, 1,549 before)
+     - +201.7 (global route)
+     - 0
+     - +8.1 FF (global route)
+     - 0
+     - not run
+     - 37,254
+     - n/a
+     - ``r18_stitch_by_clock_gate.rst``
+   * - 19
+     - 8df4804
+     - ``make signoff``: base SIGNOFF PASS; ECO failed ``frozen`` (its electrical repair resized one base buffer)
+     - +211.6 (ECO +213.0)
+     - 0
+     - +8.2 SS, +2.5 FF
+     - 0
+     - 0 (DRC 0)
+     - 35,917
+     - 6,237
+     - ``r19_signoff_release_1_1.rst``
+   * - 20
+     - 9d487bc
+     - ECO with its base cells untouchable: ``frozen`` passed; stopped to take the new macro clock branch
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - 35,917
+     - n/a
+     - ``r19_signoff_release_1_1.rst``
+   * - 21
+     - afe98b2
+     - macro clock branch with one buffer at each side of each column; both failed (instance and net of one name)
+     - +214.5
+     - 0
+     - +4.7 FF
+     - 0
+     - 0 (router)
+     - 35,761
+     - 6,215
+     - ``r19_signoff_release_1_1.rst``
+   * - 22
+     - 66d6c8e
+     - ``make signoff``: both revisions SIGNOFF PASS, figures recorded (commit 75c5c9c); 559 hold buffers
+     - +214.5 (ECO +214.4)
+     - 0
+     - +8.6 SS, +4.7 FF
+     - 0
+     - 0 (DRC 0)
+     - 35,761 (ECO 35,806)
+     - 6,215 (ECO 6,220)
+     - ``r19_signoff_release_1_1.rst``
+   * - 23
+     - 75c5c9c
+     - release 1.1: ``make release`` from a fresh clone, every stage rebuilt, both revisions SIGNOFF PASS with ``--release``, hand-off views of both
+     - +214.5 (ECO +214.4)
+     - 0
+     - +8.6 SS, +4.7 FF
+     - 0
+     - 0 (DRC 0)
+     - 35,761 (ECO 35,806)
+     - 6,215 (ECO 6,220)
+     - ``r23_release.rst``
