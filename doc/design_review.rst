@@ -172,3 +172,33 @@ bank-and-row mapping, the macro's timing figures against its Liberty, the
 issue word's field count, the pin counts against the edges, write forwarding
 at the meeting edge, scan chains kept within one clock domain, and the ECO's
 size against its 300-cell limit.
+
+Layout findings
+---------------
+
+These were found in the layout's own runs after a release, not in a review
+of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - Release 1.0 spent 4,409 cells, 11% of the block and 128 times on the
+       chip, on hold buffers. Scan links joined two clock gates' branches at
+       about 5,500 places, the routed estimate put clock trunks up to 37 ps
+       late against the extraction, and the repair padded ends that already
+       met its margin.
+     - medium
+     - Chains ordered by clock gate. Every estimate goes through the
+       extraction rules, and the constraints are read again on the
+       estimated wires. Hold is repaired only where the margin is missed, on
+       the routed estimate and on the extracted routes, with the kit's delay
+       cells and 160 ps of setup slack kept.
+     - runs 16 to 18 (stage figures), runs 22 and 23 (sign-off), ``make
+       hold_report``

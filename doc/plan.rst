@@ -348,18 +348,34 @@ Clock tree
 ----------
 
 The root is ``clk`` in the middle of the north edge, with a trunk down the
-middle and clock gates near their register groups. The macros' clock pins are
-taken from the tree about 60 ps ahead of the registers that drive them, to
+middle and clock gates near their register groups. The macros' clock pins
+hang on a branch of their own: a root cell beside the tree's first buffer
+drives one buffer at each side of each macro column, and that buffer the four
+clock pins that face it. Delay cells ahead of the root, if any are needed,
+set the macros about 60 ps (SS) ahead of the registers that drive them, to
 absorb the macros' 50 ps hold requirement with few hold buffers. We aim at
 30 ps of skew between registers and about 300 ps of insertion delay.
 ``ring_clk`` gets a small tree of its own in the north band.
 
-Hold is repaired to a 5 ps margin at both corners, after the tree and again
-on the global route's estimate. Legalisation and the second global route take
-a few picoseconds back from the worst paths (the write stage into the
-columns' stage-2 registers, across clock gates), so the global route stage
-repairs a second time, on the ends that miss the margin only, and routes
-again (run 13).
+Every estimate from placement on goes through the kit's extraction rules,
+which sign-off extracts with, and the constraints are read again once the
+wires are estimated, so that the port budgets count from the register nearest
+the mean arrival on those wires (run 16). The tree is built on the placement
+estimate, on which the register arrivals spread about half as much as once
+routed (12 against 21 ps), so hold is not repaired at the tree stage.
+
+Hold is repaired to a 5 ps margin at both corners, on the ends that miss it
+only. The global route stage repairs on its routed estimate, in rounds with
+incremental routes until the legal placement meets the margin. The route
+stage times the extracted routes and repairs what is left in the same way,
+with the placed cells locked and only the changed nets routed again (run 17).
+Hold repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which
+the rest of the flow does not, and leaves every path at least 160 ps of setup
+slack: the 120 ps setup target and 40 ps that routing may take back.
+Most of the hold cells that remain are on input paths. The reference
+register's clock counts early and the capturing register's late, with no
+credit for the tree they share, which costs an input path about one tenth of
+the insertion delay (16 ps at FF).
 
 Test
 ----
@@ -370,6 +386,17 @@ chain: the scan stage swaps each ``DFFHQN`` for the ``SDFH`` of its size.
 Every register group with an enable has an ``ICGx1_ASAP7_75t_L`` behind the
 ``clock_gate`` wrapper, with its test enable on ``scan_en``. While
 ``scan_en`` is high the banks' read and write enables are held low.
+
+Each chain keeps the registers of one clock gate together, because a scan
+link between two gated branches misses hold whenever the capturing branch
+runs some 20 ps behind the launching one. The stitch stage groups each
+clock's scan flops by clock gate, orders the groups along a short path from
+the clock's first scan input and each group's flops along a short path of
+their own, and cuts the sequence into chains of equal length, moving a cut
+to a group boundary within two flops. The chains then cross between two
+gates' branches at 199 links in all, and the few of those that miss hold get a
+delay cell. A lock-up latch on every crossing would cost more cells than it
+saves (run 18).
 
 Synchronisers are found by their wrapper instances, not by the shape of
 their fan-in: ``scripts/synchronisers.py`` walks the RTL's instance tree and
