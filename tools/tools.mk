@@ -21,6 +21,9 @@ layout_at = mkdir -p $(2)/logs && PNR_DIR=$(2) PNR_THREADS=$(PNR_THREADS) SYNTH_
 	status=$$?; tools/check_log $(2)/logs/$(basename $(notdir $(1))).log $$status
 layout = $(call layout_at,$(1),$(PNR),$(SYN)/synth.v)
 
+# Timing of the hand-off views, in the layout tool that writes their models
+HANDOFF_TIMER = laypnr -exit -no_splash -threads 1
+
 # Equivalence of the placed netlist with the RTL. The checker refuses inputs behind a link and in its
 # working folder, so it runs in the real folder with its inputs one level down.
 EQ_LIBS = $(foreach flavour,LVT SLVT,$(foreach group,INVBUF_$(flavour)_SS_nldm_220122.lib.gz SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
