@@ -229,21 +229,26 @@ signoff: $(PNR)/final.gds eco check_floorplan check_final figures
 	test $$failed -eq 0
 
 # Release: the sign-off above with the release bars (nothing may be open), then the hand-off views of
-# both revisions, each built and read back. From a fresh clone it rebuilds every stage.
+# both revisions, each built and checked. From a fresh clone it rebuilds every stage. RECORD=1 also
+# writes the run's figures to runs/signoff.csv.
 .PHONY: release
-release: SIGNOFF_FLAGS = --release
+release: SIGNOFF_FLAGS = --release $(if $(RECORD),--record)
 release: signoff
-	$(MAKE) handoff
-	$(MAKE) handoff HANDOFF_PNR=$(ECO_PNR) HANDOFF_OUT=$(ECO)/handoff
+	$(MAKE) -j 3 handoff
+	$(MAKE) -j 3 handoff HANDOFF_PNR=$(ECO_PNR) HANDOFF_OUT=$(ECO)/handoff HANDOFF_REVISION=packed_write
 
 # The integration notes' release tables (pin order, macro power) from the base's final layout and its
-# sign-off power run; RELEASE_SOURCE names the run and commit, for example "run 13, commit abc1234"
+# sign-off power run, and the hand-off tables from both revisions' model checks; RELEASE_SOURCE names
+# the run and commit, for example "run 13, commit abc1234"
 .PHONY: release_tables
 release_tables:
 	@test -n "$(RELEASE_SOURCE)" || { echo "give RELEASE_SOURCE"; exit 1; }
 	python3 scripts/release_tables.py --def $(PNR)/final.def --power $(BUILD)/signoff/$(DESIGN)/power/instances.tsv \
 		--limits signoff/$(DESIGN).limits.toml --source "$(RELEASE_SOURCE)" > doc/release_tables.rst.new
 	mv doc/release_tables.rst.new doc/release_tables.rst
+	python3 scripts/handoff_tables.py --revision base $(BUILD)/handoff --revision packed-write $(ECO)/handoff \
+		--source "$(RELEASE_SOURCE)" > doc/handoff_tables.rst.new
+	mv doc/handoff_tables.rst.new doc/handoff_tables.rst
 
 # Placed netlist against the RTL, scan_en held low and the scan outputs left out
 equivalence: $(PNR)/placed.def
@@ -272,33 +277,50 @@ flow-cases:
 # Hand-off views for chip integration
 # The layout is read as it stands and never rebuilt from here, so its files are hashed into a stamp
 # rather than named as prerequisites. Another revision's views come from its own folders, for
-# example HANDOFF_PNR=build/eco/pnr HANDOFF_OUT=build/eco/handoff.
+# example HANDOFF_PNR=build/eco/pnr HANDOFF_OUT=build/eco/handoff HANDOFF_REVISION=packed_write.
 HANDOFF_PNR ?= $(BUILD)/pnr
 HANDOFF_OUT ?= $(BUILD)/handoff
+HANDOFF_REVISION ?= base
 HANDOFF_THREADS ?= 4
+HANDOFF_JOBS ?= 6
 HANDOFF_RUN = $(HANDOFF_OUT)/run
-HANDOFF_BLOCK = $(addprefix $(HANDOFF_OUT)/$(DESIGN),.lef .spef .sdc .v)
-HANDOFF_LIBS = $(foreach corner,slow typical fast,$(HANDOFF_OUT)/$(DESIGN)_$(corner).lib)
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_BLOCK = $(addprefix $(HANDOFF_OUT)/$(DESIGN),.lef .spef .v)
+HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(DESIGN)_$(corner).lib)
+HANDOFF_SDCS = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(DESIGN)_$(mode)_$(corner).sdc))
 HANDOFF_COPIES = $(addprefix $(HANDOFF_OUT)/$(DESIGN),.gds)
+HANDOFF_TIMING = scripts/handoff_timing.tcl flow/config.tcl
 
 .PHONY: handoff
 handoff: $(HANDOFF_RUN)/check.log
 
-$(HANDOFF_RUN)/inputs.stamp: flow/handoff.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(HANDOFF_RUN)/inputs.stamp: flow/handoff.tcl $(FLOW_COMMON) FORCE
 	@mkdir -p $(dir $@)
-	@sha256sum $(addprefix $(HANDOFF_PNR)/,10_final.odb final.v final.gds) $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(addprefix $(HANDOFF_PNR)/,10_final.odb final.v final.def final.gds) $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# One layout session for the abstract, parasitics and constraints, then one for each corner's model
-$(HANDOFF_BLOCK) $(HANDOFF_LIBS): private PNR_THREADS = $(HANDOFF_THREADS)
+# Abstract, parasitics and netlist in one layout session
+$(HANDOFF_BLOCK): private PNR_THREADS = $(HANDOFF_THREADS)
 $(HANDOFF_BLOCK): private PNR = $(HANDOFF_RUN)/block
 $(HANDOFF_BLOCK) &: $(HANDOFF_RUN)/inputs.stamp
 	export HANDOFF_STEP=block HANDOFF_PNR=$(HANDOFF_PNR) HANDOFF_OUT=$(HANDOFF_OUT); \
 		$(call layout,flow/handoff.tcl) || { rm -f $(HANDOFF_BLOCK); exit 1; }
 	@cat $(PNR)/reports/handoff.txt
 
+# Hand-off constraints, one timer session a mode and corner on the netlist and parasitics. The
+# functional one also writes the constraints that the corner's model is made from.
+$(HANDOFF_OUT)/$(DESIGN)_%.sdc: $(HANDOFF_OUT)/$(DESIGN).spef $(HANDOFF_OUT)/$(DESIGN).v scripts/handoff_constraints.tcl \
+		$(HANDOFF_TIMING) $(SDC_FILES)
+	@mkdir -p $(HANDOFF_RUN)
+	HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+		openroad -exit -no_splash -threads 2 scripts/handoff_constraints.tcl > $(HANDOFF_RUN)/constraints_$*.log 2>&1 \
+		|| { rm -f $@; tail -20 $(HANDOFF_RUN)/constraints_$*.log; exit 1; }
+	@grep '^latency' $(HANDOFF_RUN)/constraints_$*.log
+
+# One layout session for each corner's model
+$(HANDOFF_LIBS): private PNR_THREADS = $(HANDOFF_THREADS)
 $(HANDOFF_OUT)/$(DESIGN)_%.lib: private PNR = $(HANDOFF_RUN)/$*
-$(HANDOFF_OUT)/$(DESIGN)_%.lib: $(HANDOFF_OUT)/$(DESIGN).spef $(HANDOFF_OUT)/$(DESIGN).sdc
+$(HANDOFF_OUT)/$(DESIGN)_%.lib: $(HANDOFF_OUT)/$(DESIGN)_func_%.sdc $(HANDOFF_RUN)/inputs.stamp
 	export HANDOFF_STEP=$* HANDOFF_PNR=$(HANDOFF_PNR) HANDOFF_OUT=$(HANDOFF_OUT); \
 		$(call layout,flow/handoff.tcl) || { rm -f $@; exit 1; }
 	@cat $(PNR)/reports/handoff.txt
@@ -308,7 +330,42 @@ $(HANDOFF_COPIES): $(HANDOFF_OUT)/$(DESIGN).%: $(HANDOFF_RUN)/inputs.stamp
 	@test -s $@.new || { echo "$(HANDOFF_PNR)/final.$* is empty"; exit 1; }
 	@mv $@.new $@
 
-$(HANDOFF_RUN)/check.log: $(HANDOFF_BLOCK) $(HANDOFF_LIBS) $(HANDOFF_COPIES) scripts/check_handoff.tcl
+# Each model in a small top against the block, both modes at every corner. Then the same check on two
+# bad inputs, which must fail: the slow model at the fast corner, and a misspelled port.
+MODEL_CHECK = python3 scripts/model_check.py --views $(HANDOFF_OUT) --revision $(HANDOFF_REVISION) --jobs $(HANDOFF_JOBS) \
+	--timer "$(HANDOFF_TIMER)" --listed doc/model_check_listed.csv
+$(HANDOFF_RUN)/model_check.log: $(HANDOFF_BLOCK) $(HANDOFF_LIBS) $(HANDOFF_SDCS) scripts/model_check.py scripts/check_model.tcl \
+		$(HANDOFF_TIMING) doc/model_check_listed.csv tests/cases/handoff_port_misspelled.sed
+	$(MODEL_CHECK) --run $(HANDOFF_RUN)/model_check --csv $(HANDOFF_RUN)/model_check.csv > $@.new 2>&1 \
+		|| { grep -E '^(FAIL|check)' $@.new; exit 1; }
+	@if $(MODEL_CHECK) --run $(HANDOFF_RUN)/model_check_bad --csv $(HANDOFF_RUN)/model_check_bad.csv --corners fast \
+		--modes func --model fast=$(HANDOFF_OUT)/$(DESIGN)_slow.lib > $(HANDOFF_RUN)/model_check_bad.log 2>&1; then \
+		echo "FAIL: the model check passed the slow model at the fast corner"; exit 1; fi
+	@grep -m3 '^FAIL' $(HANDOFF_RUN)/model_check_bad.log | sed 's/^/bad input, slow model at the fast corner: /' >> $@.new
+	sed -f tests/cases/handoff_port_misspelled.sed $(HANDOFF_OUT)/$(DESIGN)_func_fast.sdc > $(HANDOFF_RUN)/misspelled.sdc
+	@! cmp -s $(HANDOFF_RUN)/misspelled.sdc $(HANDOFF_OUT)/$(DESIGN)_func_fast.sdc || { echo "FAIL: the misspelled-port case changed nothing"; exit 1; }
+	@if $(MODEL_CHECK) --run $(HANDOFF_RUN)/model_check_misspelled --csv $(HANDOFF_RUN)/model_check_misspelled.csv \
+		--corners fast --modes func --sdc func_fast=$(HANDOFF_RUN)/misspelled.sdc > $(HANDOFF_RUN)/model_check_misspelled.log 2>&1; \
+		then echo "FAIL: the model check passed a misspelled port"; exit 1; fi
+	@grep 'not found' $(HANDOFF_RUN)/model_check_misspelled.log | sort -u | sed 's/^/bad input, misspelled port: /' >> $@.new
+	@mv $@.new $@
+	@grep -E '^(check|bad input|note)' $@
+
+# Every pin of the abstract on the final layout's pin, and the check failing on one moved pin
+$(HANDOFF_RUN)/abstract_pins.log: $(HANDOFF_OUT)/$(DESIGN).lef $(HANDOFF_RUN)/inputs.stamp scripts/check_abstract_pins \
+		tests/cases/abstract_pin_moved.sed
+	python3 scripts/check_abstract_pins --lef $(HANDOFF_OUT)/$(DESIGN).lef --def $(HANDOFF_PNR)/final.def > $@.new 2>&1 \
+		|| { cat $@.new; exit 1; }
+	sed -f tests/cases/abstract_pin_moved.sed $(HANDOFF_OUT)/$(DESIGN).lef > $(HANDOFF_RUN)/moved_pin.lef
+	@! cmp -s $(HANDOFF_RUN)/moved_pin.lef $(HANDOFF_OUT)/$(DESIGN).lef || { echo "FAIL: the moved-pin case changed nothing"; exit 1; }
+	@if python3 scripts/check_abstract_pins --lef $(HANDOFF_RUN)/moved_pin.lef --def $(HANDOFF_PNR)/final.def \
+		> $(HANDOFF_RUN)/abstract_pins_bad.log 2>&1; then echo "FAIL: the pin check passed a moved pin"; exit 1; fi
+	@grep '^FAIL' $(HANDOFF_RUN)/abstract_pins_bad.log | sed 's/^/bad input, moved pin: /' >> $@.new
+	@mv $@.new $@
+	@cat $@
+
+$(HANDOFF_RUN)/check.log: $(HANDOFF_BLOCK) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_COPIES) scripts/check_handoff.tcl \
+		$(HANDOFF_RUN)/model_check.log $(HANDOFF_RUN)/abstract_pins.log
 	HANDOFF_OUT=$(HANDOFF_OUT) openroad -exit -no_splash -threads 1 scripts/check_handoff.tcl > $@.new 2>&1 \
 		|| { grep -E '^(FAIL|Error|\[ERROR)' $@.new; exit 1; }
 	@mv $@.new $@

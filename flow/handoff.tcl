@@ -30,7 +30,6 @@ proc check_view {path} {
 
 read_db $layout_dir/10_final.odb
 set spef $out_dir/$design.spef
-set sdc $out_dir/$design.sdc
 
 if {$step eq "block"} {
   # Parasitics
@@ -38,16 +37,6 @@ if {$step eq "block"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
   check_view $spef
-  read_spef $spef
-
-  # Functional constraints
-  # Written out after reading, so the port delays keep the reference pins of this layout and the
-  # file needs neither the mode variable nor the sign-off helper.
-  set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
-  write_sdc $sdc
-  check_view $sdc
-  stage_log $stage "slack at $corner: [slack_summary]"
 
   # Netlist without the physical-only cells, which have no timing views
   write_verilog -remove_cells [concat $fill_cells $tap_cell] $out_dir/$design.v
@@ -59,23 +48,13 @@ if {$step eq "block"} {
   exit
 }
 
-# Constraints of the model
-# The driving cells go, since write_timing_model can count the clock port's driving cell into
-# every arc.
-set channel [open $sdc]
-set lines [split [read $channel] \n]
-close $channel
-set drives [lsearch -all -inline -regexp $lines {^\s*set_driving_cell\s}]
-if {![llength $drives]} { stage_fail $stage "$sdc is empty or sets no driving cell" }
-if {[lsearch -regexp $drives {\\$}] >= 0} { stage_fail $stage "a set_driving_cell line of $sdc is continued and cannot be dropped alone" }
-set model_sdc $build_dir/model.sdc
-set channel [open $model_sdc w]
-puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
-close $channel
-
-# Timing model
+# Timing model, from the functional hand-off constraints without clock uncertainty and driving
+# cells. A driving cell on the clock port would count into every arc.
+set model_sdc $out_dir/run/model_$corner.sdc
+if {![file exists $model_sdc]} { stage_fail $stage "$model_sdc is missing" }
 read_spef $spef
 read_sdc $model_sdc
+read_spef $spef
 stage_log $stage "slack at $corner: [slack_summary]"
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
 check_view $out_dir/${design}_$corner.lib

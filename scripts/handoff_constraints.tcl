@@ -1,0 +1,129 @@
+# Hand-off constraints of one mode at one corner, with port budgets against the block's pins
+
+source [file join [file dirname [info script]] handoff_timing.tcl]
+set views $::env(HANDOFF_OUT)
+set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+if {$mode ni {func shift}} { error "unknown mode $mode" }
+
+# Sign-off's constraints on the extracted layout, without derate. The parasitics are read again
+# after the constraints, since the loads that they set are timed wrongly until then.
+read_block $views $corner
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+read_spef $views/$design.spef
+unset_timing_derate
+
+# The specification's budgets count from the mean clock arrival at the registers. Sign-off takes it
+# at the register nearest the mean (at_mean_arrival), whose early and late arrivals differ by the
+# clock port's drive and the tree's rise and fall, so both are carried over.
+set latency [dict create]
+foreach key [array names ::clock_arrival::chosen] {
+  lassign [split $key ,] clock
+  set pin $::clock_arrival::chosen($key)
+  dict set latency $clock early [format %.1f [get_property $pin arrival_min_rise]]
+  dict set latency $clock late [format %.1f [get_property $pin arrival_max_rise]]
+  dict set latency $clock pin [get_full_name $pin]
+}
+foreach clock {clk ring_clk} {
+  if {![dict exists $latency $clock]} { error "the constraints chose no reference register for $clock" }
+  puts "latency $clock early [dict get $latency $clock early] late [dict get $latency $clock late] at [dict get $latency $clock pin]"
+}
+report_group_slacks signoff
+
+# Budgets of the specification, in ps after the mean clock arrival: max and min
+set core_period [dict get {func 1176.0 shift 10000.0} $mode]
+set scan_budget [dict get {func 500 shift 2500} $mode]
+set budgets [list \
+  "Issue port (north)" clk input {issue_valid issue_data[*]} 530 0 \
+  "" clk output {issue_ready} 470 0 \
+  "Operand bus (south)" clk output {operand_valid operand_data[*]} 590 0 \
+  "Vector and scalar writeback (east)" clk input {wb_*} 650 0 \
+  "Configuration ring (north)" ring_clk input {ring_in_valid ring_in_data[*]} 4000 0 \
+  "" ring_clk output {ring_out_valid ring_out_data[*]} 4000 0 \
+  "Scan ports (west): chains 0 to 6 shift on clk, chain 7 on ring_clk" clk input {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]} $scan_budget 0 \
+  "" clk output {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]} $scan_budget 0 \
+  "" ring_clk input {scan_in[7]} $scan_budget 0 \
+  "" ring_clk output {scan_out[7]} $scan_budget 0]
+
+# The exceptions close the sign-off constraints and name no reference pin
+set channel [open constraints/tarweed_rf.sdc]
+set lines [split [string trimright [read $channel]] \n]
+close $channel
+set first [lsearch -exact $lines "# Asynchronous resets and crossings are bounded by one functional core period in every mode"]
+if {$first < 0} { error "constraints/tarweed_rf.sdc has no section of resets and crossings" }
+set exceptions [lrange $lines $first end]
+if {[lsearch -regexp $exceptions {reference_pin|at_mean_arrival|\$outside|\$mode}] >= 0} {
+  error "the resets and crossings of constraints/tarweed_rf.sdc depend on the mode or a reference pin"
+}
+
+proc write_handoff_sdc {path with_boundary} {
+  global mode corner latency core_period budgets views design exceptions
+  set out [open $path w]
+  set mode_words [dict get {func "functional mode, scan_en held low" shift "scan shift, scan_en held high"} $mode]
+  puts $out "# Tarweed-RF hand-off constraints: $mode_words, $corner corner (ps, fF)"
+  puts $out "# Written by scripts/handoff_constraints.tcl from the views in $views"
+  puts $out "#"
+  puts $out "# Port delays are against the clock at the block's pins. The specification's budgets count"
+  puts $out "# from the clock at the registers, taken at the register nearest the mean arrival, which the"
+  puts $out "# clock reaches [dict get $latency clk early] to [dict get $latency clk late] ps after the clk pin at this corner"
+  puts $out "# ([dict get $latency ring_clk early] to [dict get $latency ring_clk late] ps after ring_clk). Input delays add that"
+  puts $out "# arrival and output delays take it off, the late one for -max and the early one for -min, as"
+  puts $out "# sign-off times a reference register. No derate is set; the chip applies its own."
+  if {!$with_boundary} {
+    puts $out "# Timing model variant: no clock uncertainty and no driving cell, so that neither enters the arcs."
+  }
+
+  puts $out "\n# Clocks"
+  puts $out "create_clock -name clk -period $core_period \[get_ports clk\]"
+  puts $out "create_clock -name ring_clk -period 10000.0 \[get_ports ring_clk\]"
+  puts $out "set_propagated_clock \[all_clocks\]"
+  if {$with_boundary} {
+    puts $out "# The block's own uncertainty; a chip timing the block replaces it with its own."
+    puts $out "set_clock_uncertainty -setup 35 \[all_clocks\]"
+    puts $out "set_clock_uncertainty -hold 8 \[all_clocks\]"
+  }
+
+  puts $out "\n# Scan enable"
+  if {$mode eq "func"} {
+    puts $out "# Functional mode holds scan_en low, so the clock gates follow their enables and the banks can be read."
+    puts $out "set_case_analysis 0 \[get_ports scan_en\]"
+  } else {
+    puts $out "# Shift mode holds scan_en high: chains shift at the slow clock and the bank enables are off."
+    puts $out "set_case_analysis 1 \[get_ports scan_en\]"
+  }
+
+  puts $out "\n# Boundary drive and load"
+  if {$with_boundary} {
+    puts $out "set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y \[all_inputs\]"
+  }
+  puts $out "set_load 5.0 \[all_outputs\]"
+
+  foreach {title clock direction ports max min} $budgets {
+    if {$title ne ""} { puts $out "\n# $title" }
+    set early [dict get $latency $clock early]
+    set late [dict get $latency $clock late]
+    if {$direction eq "input"} {
+      set max [expr {$max + $late}]
+      set min [expr {$min + $early}]
+    } else {
+      set max [expr {$max - $late}]
+      set min [expr {$min - $early}]
+    }
+    set ports [list $ports]
+    puts $out [format "set_%s_delay -clock %s -max %.1f \[get_ports %s\]" $direction $clock $max $ports]
+    puts $out [format "set_%s_delay -clock %s -min %.1f \[get_ports %s\]" $direction $clock $min $ports]
+  }
+
+  # Resets and crossings as the block is signed off, so that their reasons stay with them
+  puts $out ""
+  puts $out [join $exceptions \n]
+  close $out
+}
+
+write_handoff_sdc $views/${design}_${mode}_$corner.sdc 1
+if {$mode eq "func"} {
+  file mkdir $views/run
+  write_handoff_sdc $views/run/model_$corner.sdc 0
+}
+puts "written $views/${design}_${mode}_$corner.sdc"

@@ -1,0 +1,196 @@
+#!/usr/bin/env python3
+"""Times the block's timing models in a small top against the block's own netlist and parasitics."""
+import argparse
+import concurrent.futures
+import csv
+import os
+import re
+import subprocess
+import sys
+
+CORNERS = ('slow', 'typical', 'fast')
+MODES = ('func', 'shift')
+GROUPS = ('issue', 'ready', 'operand', 'writeback', 'scalar', 'ring', 'scan', 'reset')
+TOLERANCE_PS = 3.0
+BUDGET_TOLERANCE_PS = 0.5
+
+SLACK = re.compile(r'^slack (\w+) (\w+) setup (\S+) hold (\S+)$')
+# Warnings that every session gives: the kit's Liberty has timing groups on output pins, and the
+# two clocks have no common period, which the crossing bounds cover
+EXPECTED = (re.compile(r'\[WARNING STA-1212\] \S+/platforms/asap7/lib/NLDM/\S+ line \d+, timing group from output port\.'),
+            re.compile(r'\[WARNING STA-1010\] No common period was found between clocks clk and ring_clk\.'))
+
+
+def run_session(args, corner, mode, side, label, timer, model):
+    name = f'{label}_{mode}_{corner}'
+    log = os.path.join(args.run, name + '.log')
+    sdc = args.sdc.get(f'{mode}_{corner}', os.path.join(args.views, f'tarweed_rf_{mode}_{corner}.sdc'))
+    env = dict(os.environ, HANDOFF_OUT=args.views, CHECK_CORNER=corner, CHECK_SIDE=side, CHECK_LABEL=label,
+               CHECK_RUN=args.run, CHECK_SDC=sdc, CHECK_MODEL=model or '')
+    with open(log, 'w') as out:
+        status = subprocess.run(timer.split() + ['scripts/check_model.tcl'], stdout=out, stderr=subprocess.STDOUT,
+                                env=env).returncode
+    return name, log, status
+
+
+def read_log(log, status, problems, checked=True):
+    slacks = {}
+    clean = None
+    for line in open(log):
+        line = line.rstrip('\n')
+        match = SLACK.match(line)
+        if match:
+            label, group, setup, hold = match.groups()
+            slacks[(label, group)] = tuple(None if value == 'none' else float(value) for value in (setup, hold))
+        elif line.startswith('setup check: '):
+            clean = line == 'setup check: clean'
+        elif re.search(r'\[(WARNING|ERROR) |^Error', line) and not any(pattern.search(line) for pattern in EXPECTED):
+            problems.append(f'{os.path.basename(log)}: {line}')
+    if status != 0:
+        problems.append(f'{os.path.basename(log)}: exit {status}')
+    if checked and clean is None:
+        problems.append(f'{os.path.basename(log)}: no setup check line')
+    elif checked and not clean:
+        problems.append(f'{os.path.basename(log)}: unconstrained ports or endpoints (check_setup)')
+    return slacks
+
+
+def difference(first, second):
+    if first is None and second is None:
+        return None
+    if first is None or second is None:
+        return 'missing'
+    return first - second
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--views', required=True)
+    parser.add_argument('--run', required=True)
+    parser.add_argument('--revision', required=True)
+    parser.add_argument('--corners', nargs='+', default=list(CORNERS))
+    parser.add_argument('--modes', nargs='+', default=list(MODES))
+    parser.add_argument('--timer', required=True, help='command of the timer that the models come from')
+    parser.add_argument('--signoff-timer', default='openroad -exit -no_splash -threads 1',
+                        help='command of the sign-off timer, which reads the constraints back')
+    parser.add_argument('--model', action='append', default=[], metavar='CORNER=LIB',
+                        help='time another model at a corner, for the check of a bad input')
+    parser.add_argument('--sdc', action='append', default=[], metavar='MODE_CORNER=SDC',
+                        help='read other constraints, for the check of a bad input')
+    parser.add_argument('--listed', help='CSV of differences listed with their cause')
+    parser.add_argument('--jobs', type=int, default=4)
+    parser.add_argument('--csv', required=True)
+    args = parser.parse_args()
+    os.makedirs(args.run, exist_ok=True)
+    args.sdc = dict(entry.split('=', 1) for entry in args.sdc)
+
+    models = {corner: os.path.join(args.views, f'tarweed_rf_{corner}.lib') for corner in args.corners}
+    for entry in args.model:
+        corner, path = entry.split('=', 1)
+        models[corner] = path
+    listed = {}
+    if args.listed:
+        for row in csv.DictReader(open(args.listed)):
+            bound = None if row['bound_ps'] == 'none' else float(row['bound_ps'])
+            listed[(row['revision'], row['mode'], row['corner'], row['group'], row['check'])] = bound
+
+    # Sessions: the block and its model in the timer that wrote the model, and the block with the
+    # hand-off constraints in the sign-off timer
+    jobs = []
+    for corner in args.corners:
+        for mode in args.modes:
+            jobs += [(corner, mode, 'flat', 'flat', args.timer, None), (corner, mode, 'model', 'model', args.timer, models[corner]),
+                     (corner, mode, 'flat', 'handoff', args.signoff_timer, None)]
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        results = list(pool.map(lambda job: run_session(args, *job), jobs))
+
+    problems = []
+    notes = []
+    found = {}
+    for (corner, mode, side, label, timer, model), (name, log, status) in zip(jobs, results):
+        # The sign-off timer passes no edge through a clock gate whose test enable is held high, so in
+        # shift mode it leaves the gated registers untimed; the other timer's sessions hold coverage.
+        checked = label != 'handoff'
+        found[(corner, mode, label)] = read_log(log, status, problems, checked)
+        if not checked:
+            unconstrained = re.findall(r'There are (\d+) unconstrained endpoints', open(log).read())
+            if unconstrained:
+                notes.append(f'{name}: the sign-off timer leaves {unconstrained[0]} endpoints unconstrained')
+    for corner in args.corners:
+        for mode in args.modes:
+            log = os.path.join(args.views, 'run', f'constraints_{mode}_{corner}.log')
+            if not os.path.exists(log):
+                problems.append(f'{log} is missing')
+                continue
+            found[(corner, mode, 'signoff')] = read_log(log, 0, problems, checked=False)
+
+    # Comparison
+    rows = []
+    failures = []
+    for corner in args.corners:
+        for mode in args.modes:
+            flat = found[(corner, mode, 'flat')]
+            model = found[(corner, mode, 'model')]
+            handoff = found[(corner, mode, 'handoff')]
+            signoff = found.get((corner, mode, 'signoff'), {})
+            for group in GROUPS:
+                block = flat.get(('flat', group))
+                if block is None:
+                    problems.append(f'flat_{mode}_{corner}: no slack line for {group}')
+                    continue
+                for index, check in enumerate(('setup', 'hold')):
+                    row = {'revision': args.revision, 'mode': mode, 'corner': corner, 'group': group, 'check': check,
+                           'flat_ps': block[index],
+                           'model_ps': model.get(('model', group), (None, None))[index],
+                           'handoff_ps': handoff.get(('handoff', group), (None, None))[index],
+                           'signoff_ps': signoff.get(('signoff', group), (None, None))[index],
+                           'macro_ps': flat.get(('macro', group), (None, None))[index]}
+                    row['model_diff_ps'] = difference(row['model_ps'], row['flat_ps'])
+                    row['budget_diff_ps'] = difference(row['handoff_ps'], row['signoff_ps'])
+                    row['timer_diff_ps'] = difference(row['handoff_ps'], row['flat_ps'])
+                    row['macro_diff_ps'] = difference(row['macro_ps'], row['flat_ps'])
+                    bound = listed.get((args.revision, mode, corner, group, check),
+                                       listed.get(('*', mode, corner, group, check), TOLERANCE_PS))
+                    row['bound_ps'] = bound
+                    model_diff = row['model_diff_ps']
+                    if bound is None:
+                        pass
+                    elif model_diff == 'missing' or (model_diff is not None and abs(model_diff) > bound):
+                        failures.append(f'{mode} {corner} {group} {check}: model {row["model_ps"]} against block '
+                                        f'{row["flat_ps"]} ps, bound {bound} ps')
+                    budget_diff = row['budget_diff_ps']
+                    if budget_diff == 'missing' or (budget_diff is not None and abs(budget_diff) > BUDGET_TOLERANCE_PS):
+                        failures.append(f'{mode} {corner} {group} {check}: hand-off constraints give {row["handoff_ps"]} '
+                                        f'against {row["signoff_ps"]} ps with the sign-off constraints')
+                    rows.append(row)
+
+    with open(args.csv, 'w', newline='') as out:
+        writer = csv.DictWriter(out, fieldnames=list(rows[0]) if rows else ['revision'])
+        writer.writeheader()
+        for row in rows:
+            writer.writerow({key: (f'{value:.2f}' if isinstance(value, float) else ('none' if value is None else value))
+                             for key, value in row.items()})
+
+    print(f'{"mode":6} {"corner":8} {"group":10} {"check":6} {"block":>9} {"model":>9} {"diff":>7} {"bound":>6}')
+    for row in rows:
+        diff = row['model_diff_ps']
+        text = {None: '-', 'missing': 'missing'}.get(diff) if not isinstance(diff, float) else f'{diff:+.2f}'
+        values = [('none' if row[key] is None else f'{row[key]:.2f}') for key in ('flat_ps', 'model_ps')]
+        bound_text = 'listed' if row['bound_ps'] is None else f'{row["bound_ps"]:.1f}'
+        print(f'{row["mode"]:6} {row["corner"]:8} {row["group"]:10} {row["check"]:6} {values[0]:>9} {values[1]:>9} '
+              f'{text:>7} {bound_text:>6}')
+    for line in notes:
+        print(f'note: {line}')
+    for line in problems + failures:
+        print(f'FAIL: {line}')
+    compared = [abs(row['model_diff_ps']) for row in rows
+                if isinstance(row['model_diff_ps'], float) and row['bound_ps'] is not None]
+    worst = max(compared, default=None)
+    print(f'check model: {args.revision}, {len(compared)} of {len(rows)} group checks compared, worst difference '
+          f'{"none" if worst is None else f"{worst:.2f} ps"}, {sum(row["bound_ps"] is None for row in rows)} listed, '
+          f'{len(problems) + len(failures)} failures')
+    return 1 if problems or failures or not rows else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
