@@ -229,10 +229,11 @@ signoff: $(PNR)/final.gds eco check_floorplan check_final figures
 	test $$failed -eq 0
 
 # Release: the sign-off above with the release bars (nothing may be open), then the hand-off views of
-# both revisions, each built and checked. From a fresh clone it rebuilds every stage. RECORD=1 also
-# writes the run's figures to runs/signoff.csv.
+# both revisions, each built and checked. From a fresh clone it rebuilds every stage. The figures that
+# it compares are recorded beforehand by make signoff SIGNOFF_FLAGS=--record, since sign-off records
+# only in a run of its own.
 .PHONY: release
-release: SIGNOFF_FLAGS = --release $(if $(RECORD),--record)
+release: SIGNOFF_FLAGS = --release
 release: signoff
 	$(MAKE) -j 3 handoff
 	$(MAKE) -j 3 handoff HANDOFF_PNR=$(ECO_PNR) HANDOFF_OUT=$(ECO)/handoff HANDOFF_REVISION=packed_write
