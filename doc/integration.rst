@@ -11,34 +11,99 @@ Views
 -----
 
 ``make handoff`` writes the views of the base revision from its final layout
-into ``build/handoff/``, and
-``make handoff HANDOFF_PNR=build/eco/pnr HANDOFF_OUT=build/eco/handoff``
-those of the packed-write revision. Both revisions have the same outline,
-pins, grid and clock tree.
+into ``build/handoff/`` and checks them, and
+``make handoff HANDOFF_PNR=build/eco/pnr HANDOFF_OUT=build/eco/handoff HANDOFF_REVISION=packed_write``
+does the same for the packed-write revision. Both revisions have the same
+outline, pins, grid and clock tree.
 
-==========================  =======================================================================
-View                        Contents
-==========================  =======================================================================
-``tarweed_rf.lef``          abstract: outline, signal pins on their edges, VDD and VSS on the M9
-                            straps, obstructions on M1 to M9
-``tarweed_rf_slow.lib``     timing model at SS (0.63 V, 100 C), from the extracted layout
-``tarweed_rf_typical.lib``  timing model at TT
-``tarweed_rf_fast.lib``     timing model at FF
-``tarweed_rf.v``            final netlist, without fill and tap cells
-``tarweed_rf.spef``         extracted parasitics (the kit has one set of extraction rules)
-``tarweed_rf.sdc``          functional constraints as written out by the timer, with the port
-                            delays already referred to the registers' clock arrival
-``tarweed_rf.gds``          layout; the sixteen macros are left as references without layout
-==========================  =======================================================================
+=================================  ================================================================
+View                               Contents and how it is made
+=================================  ================================================================
+``tarweed_rf.lef``                 abstract from the final layout: outline, signal pins on their
+                                   edges, VDD and VSS on the M9 straps, obstructions on M1 to M9
+``tarweed_rf_slow.lib``            timing model at SS (0.63 V, 100 C), written from the extracted
+                                   layout with the functional hand-off constraints, in a session
+                                   with only that corner loaded
+``tarweed_rf_typical.lib``         timing model at TT, made the same way
+``tarweed_rf_fast.lib``            timing model at FF, made the same way
+``tarweed_rf_func_<corner>.sdc``   hand-off constraints of the functional mode at each corner
+``tarweed_rf_shift_<corner>.sdc``  hand-off constraints of scan shift at each corner
+``tarweed_rf.v``                   final netlist, without fill and tap cells
+``tarweed_rf.spef``                extracted parasitics (the kit has one set of extraction rules,
+                                   so one file serves every corner)
+``tarweed_rf.gds``                 layout with the sixteen macros as references (see below)
+=================================  ================================================================
 
-Each timing model is written in a session with only its own corner loaded,
-and from constraints without a driving cell on the ports. Note that the
-models keep the block's 5% derate in their setup and hold arcs but not in
-the clock-to-output arcs, and they leave out the clock uncertainty. The
-timer drops the exceptions between ``clk`` and ``ring_clk`` from the models,
-so a top that times across those clocks through the model is more
-pessimistic than the block's own sign-off. The typical model uses the
-macro's typical-only view at every corner, as the block's sign-off does.
+The GDS holds each ``fakeregfile_128x64`` instance as a reference to an
+empty cell of that name, because the kit has no layout for the macro. The
+chip must merge the macro's own layout into those references.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written from the functional hand-off constraints with the
+clock uncertainty and the driving cells taken out, and with no derate. Its
+setup, hold and clock-to-output arcs are therefore all on the same footing:
+nominal delays of the extracted layout at the corner, with the clock
+insertion delay folded into each arc, and tables over the clock and data
+transitions at the pin. The arcs carry no margin of the block's own, so the
+chip applies its OCV derate and its clock uncertainty to the model as it does
+to its own cells.
+
+The macro has a typical-only Liberty view, which sign-off covers with a 10%
+derate on the macro. That margin is not put into the models because no port
+path passes through a macro. The model check times the block with that derate
+on the macros and without it, and no port group moves (see the tables below),
+so the chip adds nothing for it at the boundary. Inside the block it stays
+covered by the block's sign-off.
+
+Every port belongs to one clock, so no arc of a model crosses from ``clk`` to
+``ring_clk``. The ring ports are timed against ``ring_clk``, the scan ports of
+chain 7 against ``ring_clk`` and all other synchronous ports against ``clk``.
+The models are functional. ``scan_en`` is held by case analysis in both
+modes, so it has no arc, and the chip holds it the same way. Timed with the
+shift-mode constraints, the models agree with the block for every port group
+as they do in functional mode (the model check times both modes).
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off constraints are the block's own constraints of one mode at one
+corner, written so that they read against the block's pins alone. They hold
+the clocks, the block's uncertainty (35 ps setup and 8 ps hold), the case
+analysis on ``scan_en``, the driving cell and load of sign-off, the port
+budgets, and the exceptions with their reasons, copied from the sign-off
+constraints. They set no derate.
+
+The specification counts each port budget from the mean clock arrival at the
+registers, and sign-off takes that arrival at the register nearest the mean.
+The hand-off constraints therefore add that register's clock arrival to each
+input delay and take it off each output delay (the late arrival for ``-max``
+and the early one for ``-min``). For example, the issue port's 530 ps budget
+becomes an input delay of 785.4 ps at SS, because ``clk`` reaches the
+reference register 255.4 ps after the pin (late). The arrivals of each corner
+are in the first table below and in each file's header. Read with the
+netlist and the parasitics, the hand-off constraints give every port group
+the slack that the sign-off constraints give it without derate, to within
+0.05 ps (run 26).
+
+What the chip applies
+~~~~~~~~~~~~~~~~~~~~~
+
+==================  ===========================================================================
+Item                What the chip does
+==================  ===========================================================================
+derate              its own OCV derate on the model's arcs; the models have none, and the
+                    block's internal paths are signed off with 5% on cells and nets
+uncertainty         its own clock uncertainty; the models have none
+clock groups        ``clk`` and ``ring_clk`` are asynchronous; declare the block's crossing
+                    bound rather than a clock group (below)
+latency             deliver ``clk`` so that the chip's registers on the issue, operand and
+                    writeback interfaces are clocked with the block's reference register,
+                    which is 244 to 255 ps after the block's pin at SS (first table below)
+macro margin        nothing at the boundary; no port path passes a macro
+resets              time each reset pin as an input of its clock, or leave it false (below)
+==================  ===========================================================================
 
 Placement and pins
 ------------------
@@ -91,16 +156,50 @@ block total (workload run)     see the README's table
 Clocks and resets
 -----------------
 
-``clk`` (850 MHz) and ``ring_clk`` (100 MHz) are asynchronous. Their
-insertion delays in the final layout are in the README's table. The port
-budgets of the specification are taken from the mean clock arrival at the
-registers, so the top must deliver ``clk`` to the pin with the latency that
-the timing models assume and balance its own registers against it.
+``clk`` (850 MHz) and ``ring_clk`` (100 MHz) are asynchronous. Every crossing
+between them inside the block ends on a synchroniser or on data that is held
+until a synchronised handshake, and the block bounds each crossing to one
+core period without clock latency and checks no hold across it. A chip that
+times the block flat keeps that bound, so it declares the two clocks with the
+block's exceptions rather than with ``set_clock_groups``, which would drop
+the bound::
+
+    # Crossings between clk and ring_clk, bounded to one core period
+    set_max_delay -ignore_clock_latency 1176 -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks ring_clk]
+    # The clocks are asynchronous, so no hold relation across them
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+Through the models no path crosses between the clocks, so these lines change
+nothing there.
 
 Both resets are asynchronous, active low and synchronised inside the block.
-At power-up ``ring_rst_n`` must have been low for at least three
-``ring_clk`` edges before ``rst_n`` is released. A reset of one domain
-leaves the other running.
+``rst_n`` reaches only the clear pins of its synchroniser on ``clk`` and
+``ring_rst_n`` only those of its synchroniser on ``ring_clk``. The block
+bounds each reset from its pin to those clear pins by one core period
+(1,176 ps) without clock latency, only to keep the assertion timed, and
+checks no hold, because the synchroniser retimes the release. Inside the
+block this path takes about 32 ps at SS.
+
+Each model carries a reset as a setup arc against its clock, with the
+insertion delay folded in like every other input arc. Timed as an input of
+its clock, the arc agrees with the block to within 2.1 ps (base revision, SS,
+run 24). A chip that applies the block's ``-ignore_clock_latency`` bound to
+the model's pin instead reads the insertion delay as slack: 73 to 145 ps too
+much, which the model check lists. So the chip either times the reset pins
+as inputs of their clock or leaves them false, as is usual for a reset that
+the block synchronises. At power-up ``ring_rst_n`` must have been low for at
+least three ``ring_clk`` edges before ``rst_n`` is released. A reset of one
+domain leaves the other running.
+
+The port budgets of the specification count from the clock at the block's
+registers. The chip meets them when its own registers on those interfaces
+are clocked at the same time as the block's reference register, which the
+first table below gives for each corner. The models give the clock's path
+into the block (``min_clock_tree_path`` and ``max_clock_tree_path`` on
+``clk`` and ``ring_clk``), so a chip that builds its tree against the
+models balances the block's pins early by that much.
 
 Test
 ----
@@ -118,13 +217,52 @@ after a build; in release 1.1 the ``clk`` chains hold 1,296 to 1,300 flops
 ``ring_clk`` chain 100. Each chain keeps the flip-flops of one clock gate
 together, so its order follows the clock gates, not the die.
 
-Release 1.1 tables
-------------------
+Model check
+-----------
+
+``make handoff`` checks each revision's models in a small top that holds only
+the model, with every port wired to the pin of its name. For each corner and
+both modes, it times that top and the block's own netlist and parasitics with
+the same hand-off constraints, both in the layout tool that wrote the models,
+and compares the worst setup and hold slack of each port group. A group must
+agree within 3 ps. The reset group is listed in
+``doc/model_check_listed.csv`` with its cause (above) and is shown but not
+bounded. The same run reads each hand-off constraints file back with the
+netlist and parasitics in a fresh session of the layout tool and in one of
+the sign-off timer, and fails on an object that matches nothing, on an
+unconstrained port or endpoint in the layout tool, and on a group whose slack
+differs from the sign-off constraints' by more than 0.5 ps. It also checks
+every LEF pin against the final DEF's pin, on the same layer and to within
+one database unit. Each check is then run once on a bad input and must fail:
+the slow model timed at the fast corner, a misspelled port in the
+constraints, and a LEF with one pin moved one track.
+
+The sign-off timer passes no clock edge through a clock gate whose test
+enable is held high, so in shift mode it leaves the 12,420 registers and
+outputs behind the clock gates unconstrained. Sign-off times them, and so
+does the layout tool, so the shift-mode coverage is taken from the layout
+tool. A chip that times scan shift in OpenSTA meets the same limit. The two
+timers also read some cells with conditional arcs differently (an
+``AO32x1`` on a ring input takes 32.3 ps in the sign-off timer and 21.2 ps in
+the layout tool), so the sign-off timer reads some port groups up to about
+5 ps better than the layout tool, and the models are compared in the timer
+that wrote them.
+
+The tables below are ``doc/handoff_tables.rst``, generated by
+``scripts/handoff_tables.py`` from both revisions' model checks of the
+release run (``make release_tables RELEASE_SOURCE=...``). A difference is
+the model's worst slack minus the block's. The shift column gives the
+difference with the largest magnitude over the three corners.
+
+.. include:: handoff_tables.rst
+
+Release tables
+--------------
 
 The tables below are ``doc/release_tables.rst``, generated by
-``scripts/release_tables.py`` from run 23's final layout and sign-off power
-run (``make release_tables RELEASE_SOURCE=...`` after a release), and included
-here.
+``scripts/release_tables.py`` from the release run's final layout and sign-off
+power run (``make release_tables RELEASE_SOURCE=...`` after a release), and
+included here.
 
 .. include:: release_tables.rst
 

@@ -273,3 +273,36 @@ macros. The records beside this file give the cause and the fix.
      - 35,761 (ECO 35,806)
      - 6,215 (ECO 6,220)
      - ``r23_release.rst``
+   * - 24
+     - f5c1b7c
+     - hand-off views on run 23's layouts: constraints against the pins, models without derate, model and pin checks (working folder)
+     - n/a (layout unchanged)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 35,761 (ECO 35,806)
+     - 6,215 (ECO 6,220)
+     - ``r24_handoff_views.rst``
+   * - 25
+     - f5c1b7c
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone, every stage rebuilt, both revisions SIGNOFF PASS, figures recorded
+     - +214.5 (ECO +214.4)
+     - 0
+     - +8.6 SS, +4.7 FF
+     - 0
+     - 0 (DRC 0)
+     - 35,761 (ECO 35,806)
+     - 6,215 (ECO 6,220)
+     - ``r26_release_1_2.rst``
+   * - 26
+     - 69f699c
+     - release 1.2: ``make release`` from a fresh clone, every stage rebuilt, both revisions SIGNOFF PASS with ``--release``, hand-off views of both built and checked
+     - +214.5 (ECO +214.4)
+     - 0
+     - +8.6 SS, +4.7 FF
+     - 0
+     - 0 (DRC 0)
+     - 35,761 (ECO 35,806)
+     - 6,215 (ECO 6,220)
+     - ``r26_release_1_2.rst``
