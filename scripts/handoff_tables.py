@@ -8,7 +8,8 @@ import sys
 
 CORNERS = ('slow', 'typical', 'fast')
 GROUP_NAMES = {'issue': 'issue', 'ready': 'ready', 'operand': 'operand bus', 'writeback': 'writeback',
-               'scalar': 'scalar writeback', 'ring': 'ring', 'scan': 'scan', 'reset': 'reset'}
+               'scalar': 'scalar writeback', 'ring': 'ring', 'scan': 'scan', 'reset': 'reset, block bound',
+               'reset_input': 'reset, clocked input'}
 
 
 def table(header, rows):
@@ -19,7 +20,7 @@ def table(header, rows):
 
 
 def signed(value):
-    return '--' if value in ('none', None) else f'{float(value):+.1f}'
+    return '--' if value in ('none', 'missing', None) else f'{float(value):+.1f}'
 
 
 def latencies(views):

@@ -10,7 +10,9 @@ import sys
 
 CORNERS = ('slow', 'typical', 'fast')
 MODES = ('func', 'shift')
-GROUPS = ('issue', 'ready', 'operand', 'writeback', 'scalar', 'ring', 'scan', 'reset')
+GROUPS = ('issue', 'ready', 'operand', 'writeback', 'scalar', 'ring', 'scan', 'reset', 'reset_input')
+# The resets' bounds, which the reset_input group leaves out to time each reset as an input of its clock
+RESET_BOUNDS = re.compile(r'^set_(max_delay|false_path) .*-from \[get_ports (rst_n|ring_rst_n)\]\s*$')
 TOLERANCE_PS = 3.0
 BUDGET_TOLERANCE_PS = 0.5
 
@@ -21,10 +23,28 @@ EXPECTED = (re.compile(r'\[WARNING STA-1212\] \S+/platforms/asap7/lib/NLDM/\S+ l
             re.compile(r'\[WARNING STA-1010\] No common period was found between clocks clk and ring_clk\.'))
 
 
+def constraints(args, mode, corner):
+    return args.sdc.get(f'{mode}_{corner}', os.path.join(args.views, f'tarweed_rf_{mode}_{corner}.sdc'))
+
+
+def without_reset_bounds(args, mode, corner, problems):
+    lines = open(constraints(args, mode, corner)).read().splitlines(keepends=True)
+    kept = [line for line in lines if not RESET_BOUNDS.match(line)]
+    if len(lines) - len(kept) != 4:
+        problems.append(f'{mode} {corner}: {len(lines) - len(kept)} reset bounds found in the constraints, not 4')
+    path = os.path.join(args.run, f'reset_input_{mode}_{corner}.sdc')
+    with open(path, 'w') as out:
+        out.writelines(kept)
+    return path
+
+
 def run_session(args, corner, mode, side, label, timer, model):
     name = f'{label}_{mode}_{corner}'
     log = os.path.join(args.run, name + '.log')
-    sdc = args.sdc.get(f'{mode}_{corner}', os.path.join(args.views, f'tarweed_rf_{mode}_{corner}.sdc'))
+    if label.startswith('reset_'):
+        sdc = os.path.join(args.run, f'reset_input_{mode}_{corner}.sdc')
+    else:
+        sdc = constraints(args, mode, corner)
     env = dict(os.environ, HANDOFF_OUT=args.views, CHECK_CORNER=corner, CHECK_SIDE=side, CHECK_LABEL=label,
                CHECK_RUN=args.run, CHECK_SDC=sdc, CHECK_MODEL=model or '')
     with open(log, 'w') as out:
@@ -94,17 +114,20 @@ def main():
             bound = None if row['bound_ps'] == 'none' else float(row['bound_ps'])
             listed[(row['revision'], row['mode'], row['corner'], row['group'], row['check'])] = bound
 
-    # Sessions: the block and its model in the timer that wrote the model, and the block with the
-    # hand-off constraints in the sign-off timer
+    # Sessions: the block and its model in the timer that wrote the model, the same with the resets
+    # timed as inputs of their clocks, and the block with the hand-off constraints in the sign-off timer
+    problems = []
     jobs = []
     for corner in args.corners:
         for mode in args.modes:
+            without_reset_bounds(args, mode, corner, problems)
             jobs += [(corner, mode, 'flat', 'flat', args.timer, None), (corner, mode, 'model', 'model', args.timer, models[corner]),
+                     (corner, mode, 'flat', 'reset_flat', args.timer, None),
+                     (corner, mode, 'model', 'reset_model', args.timer, models[corner]),
                      (corner, mode, 'flat', 'handoff', args.signoff_timer, None)]
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         results = list(pool.map(lambda job: run_session(args, *job), jobs))
 
-    problems = []
     notes = []
     found = {}
     for (corner, mode, side, label, timer, model), (name, log, status) in zip(jobs, results):
@@ -133,15 +156,22 @@ def main():
             model = found[(corner, mode, 'model')]
             handoff = found[(corner, mode, 'handoff')]
             signoff = found.get((corner, mode, 'signoff'), {})
+            reset_flat = found[(corner, mode, 'reset_flat')]
+            reset_model = found[(corner, mode, 'reset_model')]
             for group in GROUPS:
-                block = flat.get(('flat', group))
+                if group == 'reset_input':
+                    block = reset_flat.get(('reset_flat', 'reset'))
+                    other = reset_model.get(('reset_model', 'reset'), (None, None))
+                else:
+                    block = flat.get(('flat', group))
+                    other = model.get(('model', group), (None, None))
                 if block is None:
                     problems.append(f'flat_{mode}_{corner}: no slack line for {group}')
                     continue
                 for index, check in enumerate(('setup', 'hold')):
                     row = {'revision': args.revision, 'mode': mode, 'corner': corner, 'group': group, 'check': check,
                            'flat_ps': block[index],
-                           'model_ps': model.get(('model', group), (None, None))[index],
+                           'model_ps': other[index],
                            'handoff_ps': handoff.get(('handoff', group), (None, None))[index],
                            'signoff_ps': signoff.get(('signoff', group), (None, None))[index],
                            'macro_ps': flat.get(('macro', group), (None, None))[index]}
