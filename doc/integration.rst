@@ -85,7 +85,7 @@ reference register 255.4 ps after the pin (late). The arrivals of each corner
 are in the first table below and in each file's header. Read with the
 netlist and the parasitics, the hand-off constraints give every port group
 the slack that the sign-off constraints give it without derate, to within
-0.05 ps (run 26).
+0.05 ps (run 27).
 
 What the chip applies
 ~~~~~~~~~~~~~~~~~~~~~
@@ -184,10 +184,12 @@ block this path takes about 32 ps at SS.
 
 Each model carries a reset as a setup arc against its clock, with the
 insertion delay folded in like every other input arc. Timed as an input of
-its clock, the arc agrees with the block to within 2.1 ps (base revision, SS,
-run 24). A chip that applies the block's ``-ignore_clock_latency`` bound to
+its clock, the arc agrees with the block to within 2.1 ps at every corner, in
+both modes and both revisions (the model check's clocked-input reset group,
+run 27). A chip that applies the block's ``-ignore_clock_latency`` bound to
 the model's pin instead reads the insertion delay as slack: 73 to 145 ps too
-much, which the model check lists. So the chip either times the reset pins
+much, which the model check lists. The models have no removal arc, since the
+block checks no hold on its resets. So the chip either times the reset pins
 as inputs of their clock or leaves them false, as is usual for a reset that
 the block synchronises. At power-up ``ring_rst_n`` must have been low for at
 least three ``ring_clk`` edges before ``rst_n`` is released. A reset of one
@@ -225,9 +227,11 @@ the model, with every port wired to the pin of its name. For each corner and
 both modes, it times that top and the block's own netlist and parasitics with
 the same hand-off constraints, both in the layout tool that wrote the models,
 and compares the worst setup and hold slack of each port group. A group must
-agree within 3 ps. The reset group is listed in
-``doc/model_check_listed.csv`` with its cause (above) and is shown but not
-bounded. The same run reads each hand-off constraints file back with the
+agree within 3 ps. The resets are compared twice: with the block's own bound,
+which is listed in ``doc/model_check_listed.csv`` with its cause (above) and
+shown but not bounded, and as inputs of their clocks, with those bounds left
+out of the constraints, where their setup is held to 3 ps like the other
+groups (their hold is listed, since the models have no removal arc). The same run reads each hand-off constraints file back with the
 netlist and parasitics in a fresh session of the layout tool and in one of
 the sign-off timer, and fails on an object that matches nothing, on an
 unconstrained port or endpoint in the layout tool, and on a group whose slack

@@ -294,7 +294,7 @@ macros. The records beside this file give the cause and the fix.
      - 0 (DRC 0)
      - 35,761 (ECO 35,806)
      - 6,215 (ECO 6,220)
-     - ``r26_release_1_2.rst``
+     - ``r25_release_1_2.rst``
    * - 26
      - 69f699c
      - release 1.2: ``make release`` from a fresh clone, every stage rebuilt, both revisions SIGNOFF PASS with ``--release``, hand-off views of both built and checked
@@ -305,4 +305,15 @@ macros. The records beside this file give the cause and the fix.
      - 0 (DRC 0)
      - 35,761 (ECO 35,806)
      - 6,215 (ECO 6,220)
-     - ``r26_release_1_2.rst``
+     - ``r25_release_1_2.rst``
+   * - 27
+     - c97e3bd
+     - release 1.2: ``make release`` from a fresh clone as run 26, with the resets also compared as inputs of their clocks in the model check
+     - +214.5 (ECO +214.4)
+     - 0
+     - +8.6 SS, +4.7 FF
+     - 0
+     - 0 (DRC 0)
+     - 35,761 (ECO 35,806)
+     - 6,215 (ECO 6,220)
+     - ``r25_release_1_2.rst``

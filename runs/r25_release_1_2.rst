@@ -1,5 +1,5 @@
-Runs 25 and 26: release 1.2 from a clean checkout
-=================================================
+Runs 25 to 27: release 1.2 from a clean checkout
+================================================
 
 Both runs started from a fresh clone in an empty folder, with an empty
 ``build/`` (a plain folder, not a link), an empty home folder, and an
@@ -28,8 +28,8 @@ held (recorded by run 22), so the file did not change:
    SIGNOFF PASS tarweed_rf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    N/A   record       18 figures were written to runs/signoff.csv, not compared
 
-Run 26: the release
--------------------
+Run 26: the release of 69f699c
+------------------------------
 
 Commit 69f699c was cloned afresh and built with::
 
@@ -79,10 +79,8 @@ note):
    check: hand-off views of build/eco/handoff pass
 
 The six listed checks are the reset group's setup in each mode and corner
-(run 24's record). The model check's table, by port group and corner, is in
-the integration notes, generated from this run by
-``make release_tables RELEASE_SOURCE="run 26, commit 69f699c"``, which also
-regenerated the release tables (only their source line changed).
+(run 24's record). The reset arcs were then still compared as clocked inputs
+only by hand, which run 27 adds to the check.
 
 .. list-table:: Hand-off against release 1.1 (base revision)
    :header-rows: 1
@@ -106,3 +104,38 @@ regenerated the release tables (only their source line changed).
 ``make hold_report`` was run on this run's build after it ended, since the
 release does not run it: 559 hold buffers in the base's final layout, as in
 run 23. Nothing was skipped inside ``make release``.
+
+Run 27: the release of c97e3bd
+------------------------------
+
+Commit c97e3bd adds a group to the model check: the resets timed as inputs of
+their clocks, with the four reset bound lines left out of the hand-off
+constraints. The same ``make release`` in a fresh clone ended with exit
+status 0 after 27 minutes 40 seconds. The final DEFs are again byte for byte
+those of run 23, and every sign-off figure equals runs 23 and 26
+(``setup_slack_ns`` 0.214484, ``hold_slack_ns`` 0.004651, ``ir_drop_pct``
+2.788, ``power_mw`` 123.25 for the base).
+
+.. code-block:: text
+
+   SIGNOFF PASS tarweed_rf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tarweed_rf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed        (both)
+   PASS  frozen       11 of 11 items passed        (ECO)
+   check_supply_wiring: pass (0 failed); scan shift: PASS, 8 chains; four-state reset: PASS (both)
+   check abstract pins: 1320 pins compared, 0 mismatches, 0 unread, supply pins 2 in the LEF and 2 in the DEF
+   check model: base, 90 of 108 group checks compared, worst difference 2.64 ps, 12 listed, 0 failures
+   check model: packed_write, 90 of 108 group checks compared, worst difference 2.64 ps, 12 listed, 0 failures
+   func   slow     reset_input setup    1369.84   1371.97   +2.13    3.0        (base)
+   bad input, slow model at the fast corner: FAIL: func fast issue setup: model 361.86 against block 408.25 ps, bound 3.0 ps
+   bad input, misspelled port: FAIL: handoff_func_fast.log: [WARNING STA-0366] port 'issue_redy' not found.
+   bad input, moved pin: FAIL  issue_data[0]: LEF M5 (81.456 132.216 81.48 132.3), DEF M5 (81.408 132.216 81.432 132.3)
+   check: hand-off views of build/handoff pass
+   check: hand-off views of build/eco/handoff pass
+
+The twelve listed checks are the resets' setup under the block's own bound
+and their hold as clocked inputs, in each mode and corner. ``make
+hold_report`` on this run's build gave 559 hold buffers. The integration
+notes' tables were generated from this run by
+``make release_tables RELEASE_SOURCE="run 27, commit c97e3bd"``, which also
+regenerated the release tables (only their source line changed).
