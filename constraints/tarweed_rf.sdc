@@ -16,10 +16,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {$mode eq "func"} {
   # Functional mode holds scan_en low, so the clock gates follow their enables and the banks can be read.
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  # Shift mode holds scan_en high: chains shift at the slow clock and the bank enables are off.
-  set_case_analysis 1 [get_ports scan_en]
 }
+# Shift mode leaves scan_en free at the shift period, as the flow mode does at the functional one. Held
+# at 1 on the port, the constant reaches the clock gates' SE pins, and the timer then disables the rising
+# CLK to GCLK arc of every ICGx1 in the kit's Liberty ("constant SE=1" in report_disabled_edges): no
+# rising edge reaches a register behind a gate, and its shift link is not timed. Free, scan_en times both
+# inputs of every scan flop (the shift links, and capture at the shift clock) and its own paths to the
+# flops' and the gates' SE pins.
 
 # Boundary drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -83,8 +86,8 @@ set_input_delay {*}$ring_outside -max $scan_budget [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_outside -max $scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
-if {$mode eq "flow"} {
-  set_input_delay {*}$outside -max 300 [get_ports scan_en]
+if {$mode in {flow shift}} {
+  set_input_delay {*}$outside -max [dict get {flow 300 shift 500} $mode] [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }
 

@@ -45,6 +45,10 @@ set budgets [list \
   "" clk output {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]} $scan_budget 0 \
   "" ring_clk input {scan_in[7]} $scan_budget 0 \
   "" ring_clk output {scan_out[7]} $scan_budget 0]
+if {$mode eq "shift"} {
+  lappend budgets "Scan enable in shift mode: 500 ps, as its ring-domain paths keep the crossing bound" \
+    clk input {scan_en} 500 0
+}
 
 # The exceptions close the sign-off constraints and name no reference pin
 set channel [open constraints/tarweed_rf.sdc]
@@ -60,7 +64,7 @@ if {[lsearch -regexp $exceptions {reference_pin|at_mean_arrival|\$outside|\$mode
 proc write_handoff_sdc {path with_boundary} {
   global mode corner latency core_period budgets views design exceptions
   set out [open $path w]
-  set mode_words [dict get {func "functional mode, scan_en held low" shift "scan shift, scan_en held high"} $mode]
+  set mode_words [dict get {func "functional mode, scan_en held low" shift "scan shift, scan_en free"} $mode]
   puts $out "# Tarweed-RF hand-off constraints: $mode_words, $corner corner (ps, fF)"
   puts $out "# Written by scripts/handoff_constraints.tcl from the views in $views"
   puts $out "#"
@@ -89,8 +93,10 @@ proc write_handoff_sdc {path with_boundary} {
     puts $out "# Functional mode holds scan_en low, so the clock gates follow their enables and the banks can be read."
     puts $out "set_case_analysis 0 \[get_ports scan_en\]"
   } else {
-    puts $out "# Shift mode holds scan_en high: chains shift at the slow clock and the bank enables are off."
-    puts $out "set_case_analysis 1 \[get_ports scan_en\]"
+    puts $out "# Shift mode leaves scan_en free at the shift period. Held at 1, the constant reaches the clock"
+    puts $out "# gates' SE pins, and the timer then disables the rising CLK to GCLK arc of every ICGx1 in the kit's"
+    puts $out "# Liberty, so that no rising edge reaches a register behind a gate. Free, it times both inputs of"
+    puts $out "# every scan flop and its own paths to the flops' and the gates' SE pins; its budget is below."
   }
 
   puts $out "\n# Boundary drive and load"
