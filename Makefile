@@ -226,6 +226,10 @@ signoff: $(PNR)/final.gds eco check_floorplan check_final figures
 	tests/run_netsim xcheck $(PNR)/final.v || failed=1; \
 	tests/run_netsim scan $(ECO_PNR)/final.v $(ECO_PNR)/reports/scan_stitch.txt || failed=1; \
 	tests/run_netsim xcheck $(ECO_PNR)/final.v || failed=1; \
+	python3 scripts/check_clocking --def $(PNR)/final.def --label base --tree-built --jobs $(SIGNOFF_JOBS) \
+		--run $(BUILD)/clocking/base || failed=1; \
+	python3 scripts/check_clocking --def $(ECO_PNR)/final.def --label packed-write --tree-built --jobs $(SIGNOFF_JOBS) \
+		--run $(BUILD)/clocking/packed_write || failed=1; \
 	test $$failed -eq 0
 
 # Release: the sign-off above with the release bars (nothing may be open), then the hand-off views of
