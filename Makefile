@@ -294,7 +294,7 @@ HANDOFF_BLOCK = $(addprefix $(HANDOFF_OUT)/$(DESIGN),.lef .spef .v)
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(DESIGN)_$(corner).lib)
 HANDOFF_SDCS = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(DESIGN)_$(mode)_$(corner).sdc))
 HANDOFF_COPIES = $(addprefix $(HANDOFF_OUT)/$(DESIGN),.gds)
-HANDOFF_TIMING = scripts/handoff_timing.tcl flow/config.tcl
+HANDOFF_TIMING = scripts/handoff_timing.tcl scripts/clock_reach.tcl flow/config.tcl
 
 .PHONY: handoff
 handoff: $(HANDOFF_RUN)/check.log
@@ -340,7 +340,7 @@ $(HANDOFF_COPIES): $(HANDOFF_OUT)/$(DESIGN).%: $(HANDOFF_RUN)/inputs.stamp
 MODEL_CHECK = python3 scripts/model_check.py --views $(HANDOFF_OUT) --revision $(HANDOFF_REVISION) --jobs $(HANDOFF_JOBS) \
 	--timer "$(HANDOFF_TIMER)" --listed doc/model_check_listed.csv
 $(HANDOFF_RUN)/model_check.log: $(HANDOFF_BLOCK) $(HANDOFF_LIBS) $(HANDOFF_SDCS) scripts/model_check.py scripts/check_model.tcl \
-		$(HANDOFF_TIMING) doc/model_check_listed.csv tests/cases/handoff_port_misspelled.sed
+		$(HANDOFF_TIMING) doc/model_check_listed.csv tests/cases/handoff_port_misspelled.sed tests/cases/handoff_scan_en_held.sed
 	$(MODEL_CHECK) --run $(HANDOFF_RUN)/model_check --csv $(HANDOFF_RUN)/model_check.csv > $@.new 2>&1 \
 		|| { grep -E '^(FAIL|check)' $@.new; exit 1; }
 	@if $(MODEL_CHECK) --run $(HANDOFF_RUN)/model_check_bad --csv $(HANDOFF_RUN)/model_check_bad.csv --corners fast \
@@ -353,6 +353,15 @@ $(HANDOFF_RUN)/model_check.log: $(HANDOFF_BLOCK) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 		--corners fast --modes func --sdc func_fast=$(HANDOFF_RUN)/misspelled.sdc > $(HANDOFF_RUN)/model_check_misspelled.log 2>&1; \
 		then echo "FAIL: the model check passed a misspelled port"; exit 1; fi
 	@grep 'not found' $(HANDOFF_RUN)/model_check_misspelled.log | sort -u | sed 's/^/bad input, misspelled port: /' >> $@.new
+	sed -f tests/cases/handoff_scan_en_held.sed $(HANDOFF_OUT)/$(DESIGN)_shift_slow.sdc > $(HANDOFF_RUN)/scan_en_held.sdc
+	@! cmp -s $(HANDOFF_RUN)/scan_en_held.sdc $(HANDOFF_OUT)/$(DESIGN)_shift_slow.sdc || { echo "FAIL: the held scan_en case changed nothing"; exit 1; }
+	@if $(MODEL_CHECK) --run $(HANDOFF_RUN)/model_check_scan_en_held --csv $(HANDOFF_RUN)/model_check_scan_en_held.csv \
+		--corners slow --modes shift --sdc shift_slow=$(HANDOFF_RUN)/scan_en_held.sdc > $(HANDOFF_RUN)/model_check_scan_en_held.log 2>&1; \
+		then echo "FAIL: the model check passed scan_en held high in shift mode"; exit 1; fi
+	@grep -q 'a clock pin without its clock edge' $(HANDOFF_RUN)/model_check_scan_en_held.log \
+		|| { echo "FAIL: the model check failed scan_en held high for another reason than clock coverage"; exit 1; }
+	@grep '^FAIL: .*a clock pin without its clock edge' $(HANDOFF_RUN)/model_check_scan_en_held.log \
+		| sed 's/^/bad input, scan_en held high: /' >> $@.new
 	@mv $@.new $@
 	@grep -E '^(check|bad input|note)' $@
 

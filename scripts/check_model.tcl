@@ -2,6 +2,7 @@
 # parasitics, timed with one hand-off constraints file. Prints the worst slack of each port group.
 
 source [file join [file dirname [info script]] handoff_timing.tcl]
+source [file join [file dirname [info script]] clock_reach.tcl]
 set views $::env(HANDOFF_OUT)
 set corner $::env(CHECK_CORNER)
 set side $::env(CHECK_SIDE)
@@ -58,6 +59,10 @@ with_output_to_variable text {
 set findings [string trim $text]
 puts "setup check: [expr {$findings eq "" ? "clean" : "findings"}]"
 if {$findings ne ""} { puts $findings }
+
+# Clock coverage: every check clock pin reached by its active edge, no endpoint unconstrained
+set misses [report_clock_reach $label]
+puts "clocking result: [expr {$misses ? "FAIL, $misses misses" : "pass"}]"
 
 # The macro's typical-only view takes 10% at sign-off; this shows whether any port path passes a macro
 if {$label eq "flat"} {

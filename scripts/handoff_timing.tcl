@@ -30,6 +30,7 @@ set port_groups {
   scalar       {wb_scalar_valid wb_scalar_wave[*] wb_scalar_reg[*] wb_scalar_data[*]}
   ring         {ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]}
   scan         {scan_in[*] scan_out[*]}
+  scan_enable  {scan_en}
   reset        {rst_n ring_rst_n}
 }
 

@@ -10,7 +10,7 @@ import sys
 
 CORNERS = ('slow', 'typical', 'fast')
 MODES = ('func', 'shift')
-GROUPS = ('issue', 'ready', 'operand', 'writeback', 'scalar', 'ring', 'scan', 'reset', 'reset_input')
+GROUPS = ('issue', 'ready', 'operand', 'writeback', 'scalar', 'ring', 'scan', 'scan_enable', 'reset', 'reset_input')
 # The resets' bounds, which the reset_input group leaves out to time each reset as an input of its clock
 RESET_BOUNDS = re.compile(r'^set_(max_delay|false_path) .*-from \[get_ports (rst_n|ring_rst_n)\]\s*$')
 TOLERANCE_PS = 3.0
@@ -56,6 +56,7 @@ def run_session(args, corner, mode, side, label, timer, model):
 def read_log(log, status, problems, checked=True):
     slacks = {}
     clean = None
+    clocking = None
     for line in open(log):
         line = line.rstrip('\n')
         match = SLACK.match(line)
@@ -64,6 +65,10 @@ def read_log(log, status, problems, checked=True):
             slacks[(label, group)] = tuple(None if value == 'none' else float(value) for value in (setup, hold))
         elif line.startswith('setup check: '):
             clean = line == 'setup check: clean'
+        elif line.startswith('clocking result: '):
+            clocking = line == 'clocking result: pass'
+        elif line.startswith(('unreached ', 'unconstrained ', 'unclocked ')):
+            problems.append(f'{os.path.basename(log)}: {line}')
         elif re.search(r'\[(WARNING|ERROR) |^Error', line) and not any(pattern.search(line) for pattern in EXPECTED):
             problems.append(f'{os.path.basename(log)}: {line}')
     if status != 0:
@@ -72,6 +77,10 @@ def read_log(log, status, problems, checked=True):
         problems.append(f'{os.path.basename(log)}: no setup check line')
     elif checked and not clean:
         problems.append(f'{os.path.basename(log)}: unconstrained ports or endpoints (check_setup)')
+    if checked and clocking is None:
+        problems.append(f'{os.path.basename(log)}: no clock coverage line')
+    elif checked and not clocking:
+        problems.append(f'{os.path.basename(log)}: a clock pin without its clock edge, or an unconstrained endpoint')
     return slacks
 
 
@@ -128,17 +137,11 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         results = list(pool.map(lambda job: run_session(args, *job), jobs))
 
-    notes = []
     found = {}
     for (corner, mode, side, label, timer, model), (name, log, status) in zip(jobs, results):
-        # The sign-off timer passes no edge through a clock gate whose test enable is held high, so in
-        # shift mode it leaves the gated registers untimed; the other timer's sessions hold coverage.
-        checked = label != 'handoff'
-        found[(corner, mode, label)] = read_log(log, status, problems, checked)
-        if not checked:
-            unconstrained = re.findall(r'There are (\d+) unconstrained endpoints', open(log).read())
-            if unconstrained:
-                notes.append(f'{name}: the sign-off timer leaves {unconstrained[0]} endpoints unconstrained')
+        # Every session, in either timer and either mode, must reach every check clock pin with its
+        # clock edge and leave no endpoint unconstrained
+        found[(corner, mode, label)] = read_log(log, status, problems)
     for corner in args.corners:
         for mode in args.modes:
             log = os.path.join(args.views, 'run', f'constraints_{mode}_{corner}.log')
@@ -209,8 +212,6 @@ def main():
         bound_text = 'listed' if row['bound_ps'] is None else f'{row["bound_ps"]:.1f}'
         print(f'{row["mode"]:6} {row["corner"]:8} {row["group"]:10} {row["check"]:6} {values[0]:>9} {values[1]:>9} '
               f'{text:>7} {bound_text:>6}')
-    for line in notes:
-        print(f'note: {line}')
     for line in problems + failures:
         print(f'FAIL: {line}')
     compared = [abs(row['model_diff_ps']) for row in rows
