@@ -210,6 +210,22 @@ hold_report:
 	@sed -n '/^hold buffers/,$$p' $(HOLD_PNR)/logs/hold_buffers.log
 HOLD_PNR ?= $(PNR)
 
+# Worst shift-mode paths of a final layout in the sign-off timer with sign-off's extracted parasitics:
+# setup at SS, hold at SS and FF, and hold on the shift links between gated scan flops. It reads the
+# layout and sign-off's parasitics as they stand and checks nothing.
+LINKS_PNR ?= $(PNR)
+LINKS_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
+.PHONY: shift_links
+shift_links:
+	@for corner in slow fast; do \
+		spef=$(LINKS_SIGNOFF)/parasitics/$$(test $$corner = slow && echo SS || echo FF).spef; \
+		test -s $$spef || { echo "no sign-off parasitics $$spef"; exit 1; }; \
+		LINKS_DEF=$(LINKS_PNR)/final.def LINKS_SPEF=$$spef LINKS_CORNER=$$corner \
+			openroad -exit -no_splash -threads 2 scripts/shift_links.tcl > $(LINKS_PNR)/logs/shift_links_$$corner.log 2>&1 \
+			|| { tail -20 $(LINKS_PNR)/logs/shift_links_$$corner.log; exit 1; }; \
+		grep -E '^(scan flops|worst)' $(LINKS_PNR)/logs/shift_links_$$corner.log; \
+	done
+
 # Sign-off of both revisions from the sources, then the project's own checks on both final netlists
 # and the ECO's supply wiring against the base's. The two sign-off runs go side by side, each with
 # SIGNOFF_JOBS jobs. Every step runs, and the target fails if any of them failed.
@@ -241,6 +257,8 @@ release: SIGNOFF_FLAGS = --release
 release: signoff
 	$(MAKE) -j 3 handoff
 	$(MAKE) -j 3 handoff HANDOFF_PNR=$(ECO_PNR) HANDOFF_OUT=$(ECO)/handoff HANDOFF_REVISION=packed_write
+	$(MAKE) shift_links
+	$(MAKE) shift_links LINKS_PNR=$(ECO_PNR) LINKS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco
 
 # The integration notes' release tables (pin order, macro power) from the base's final layout and its
 # sign-off power run, and the hand-off tables from both revisions' model checks; RELEASE_SOURCE names
