@@ -8,7 +8,8 @@ import sys
 
 CORNERS = ('slow', 'typical', 'fast')
 GROUP_NAMES = {'issue': 'issue', 'ready': 'ready', 'operand': 'operand bus', 'writeback': 'writeback',
-               'scalar': 'scalar writeback', 'ring': 'ring', 'scan': 'scan', 'reset': 'reset, block bound',
+               'scalar': 'scalar writeback', 'ring': 'ring', 'scan': 'scan', 'scan_enable': 'scan enable, no model arc',
+               'reset': 'reset, block bound',
                'reset_input': 'reset, clocked input'}
 
 
