@@ -60,10 +60,14 @@ covered by the block's sign-off.
 Every port belongs to one clock, so no arc of a model crosses from ``clk`` to
 ``ring_clk``. The ring ports are timed against ``ring_clk``, the scan ports of
 chain 7 against ``ring_clk`` and all other synchronous ports against ``clk``.
-The models are functional. ``scan_en`` is held by case analysis in both
-modes, so it has no arc, and the chip holds it the same way. Timed with the
-shift-mode constraints, the models agree with the block for every port group
-as they do in functional mode (the model check times both modes).
+The models are functional: they are written with ``scan_en`` held low by
+case analysis, so ``scan_en`` has no arc in them. Timed with the shift-mode
+constraints, they agree with the block for every other port group as they do
+in functional mode (the model check times both modes, and lists the
+``scan_en`` group in shift mode for want of an arc). In shift mode the chip
+leaves ``scan_en`` free and gives it the hand-off budget (below); its paths
+behind the pin, to the scan flops' and clock gates' SE pins, are the block's
+and are signed off within that budget.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -71,9 +75,32 @@ Hand-off constraints
 The hand-off constraints are the block's own constraints of one mode at one
 corner, written so that they read against the block's pins alone. They hold
 the clocks, the block's uncertainty (35 ps setup and 8 ps hold), the case
-analysis on ``scan_en``, the driving cell and load of sign-off, the port
-budgets, and the exceptions with their reasons, copied from the sign-off
-constraints. They set no derate.
+analysis on ``scan_en`` in functional mode, the driving cell and load of
+sign-off, the port budgets (in shift mode ``scan_en``'s too), and the
+exceptions with their reasons, copied from the sign-off constraints. They set
+no derate.
+
+Scan enable in shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift mode the chip leaves ``scan_en`` free with an input delay, and does
+not hold it at 1. Held at 1 on the pin, the constant reaches the clock gates'
+SE pins, and OpenSTA with the kit's Liberty then disables the rising CLK to
+GCLK arc of every ``ICGx1`` (``report_disabled_edges`` gives "constant
+SE=1"). On the block that leaves 8,682 of the 9,188 registers without a rising
+clock edge and 12,420 endpoints unconstrained, among them the shift links that
+hold repair is for, and ``check_setup`` names none of those registers (run
+28). Free, ``scan_en`` selects both inputs of every scan flop, so the shift
+links and capture at the shift clock are timed, and so are its own paths to
+the flops' and the gates' SE pins.
+
+The budget is 500 ps after the mean clock arrival at the registers, which the
+hand-off constraints carry against the pin like the other budgets. It is the
+block's own, as the specification sets none, and is smaller than the scan
+ports' 2.5 ns because ``scan_en`` also reaches the ring domain (chain 7 and
+the ring node's clock gates), where its paths keep the 1,176 ps crossing bound
+between the clocks: they have +201.9 ps at SS, the block's worst shift-mode
+setup (run 29). In functional mode ``scan_en`` stays held low.
 
 The specification counts each port budget from the mean clock arrival at the
 registers, and sign-off takes that arrival at the register nearest the mean.
@@ -207,7 +234,8 @@ Test
 ----
 
 There are eight scan chains, seven on ``clk`` and one on ``ring_clk``, from
-``scan_in[i]`` to ``scan_out[i]`` on the west edge. ``scan_en`` is shared.
+``scan_in[i]`` to ``scan_out[i]`` on the west edge. ``scan_en`` is shared, and in
+shift mode it is a timed input (see "Scan enable in shift mode").
 Chains shift at 100 MHz on both clocks. The scan flip-flops have only an
 inverting output, so a chain inverts when it has an odd number of flops.
 Every flip-flop is on a chain except the four asynchronously cleared stages
@@ -234,19 +262,17 @@ out of the constraints, where their setup is held to 3 ps like the other
 groups (their hold is listed, since the models have no removal arc). The same run reads each hand-off constraints file back with the
 netlist and parasitics in a fresh session of the layout tool and in one of
 the sign-off timer, and fails on an object that matches nothing, on an
-unconstrained port or endpoint in the layout tool, and on a group whose slack
-differs from the sign-off constraints' by more than 0.5 ps. It also checks
-every LEF pin against the final DEF's pin, on the same layer and to within
-one database unit. Each check is then run once on a bad input and must fail:
-the slow model timed at the fast corner, a misspelled port in the
-constraints, and a LEF with one pin moved one track.
+unconstrained port or endpoint, on a register, clock gate or macro clock pin
+that no clock edge reaches through enabled arcs (each in either timer and
+either mode), and on a group whose slack differs from the sign-off
+constraints' by more than 0.5 ps. It also checks every LEF pin against the
+final DEF's pin, on the same layer and to within one database unit. Each
+check is then run once on a bad input and must fail: the slow model timed at
+the fast corner, a misspelled port in the constraints, the shift-mode
+constraints at SS with ``scan_en`` held at 1 (the sign-off timer then reaches
+none of the 8,682 gated registers), and a LEF with one pin moved one track.
 
-The sign-off timer passes no clock edge through a clock gate whose test
-enable is held high, so in shift mode it leaves the 12,420 registers and
-outputs behind the clock gates unconstrained. Sign-off times them, and so
-does the layout tool, so the shift-mode coverage is taken from the layout
-tool. A chip that times scan shift in OpenSTA meets the same limit. The two
-timers also read some cells with conditional arcs differently (an
+The two timers also read some cells with conditional arcs differently (an
 ``AO32x1`` on a ring input takes 32.3 ps in the sign-off timer and 21.2 ps in
 the layout tool), so the sign-off timer reads some port groups up to about
 5 ps better than the layout tool, and the models are compared in the timer

@@ -118,7 +118,7 @@ Clocks, resets and modes
 Clock          Period     Modes                          Notes
 =============  =========  =============================  ===============================================
 ``clk``        1.176 ns   ``func``                       core, all banks, scalar file, issue and operands
-``clk``        10 ns      ``shift``                      scan shift, ``scan_en`` held 1 by case analysis
+``clk``        10 ns      ``shift``                      scan shift, ``scan_en`` free (500 ps budget)
 ``ring_clk``   10 ns      ``func``, ``shift``            ring node only, asynchronous to ``clk``
 =============  =========  =============================  ===============================================
 

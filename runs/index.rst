@@ -317,3 +317,14 @@ macros. The records beside this file give the cause and the fix.
      - 35,761 (ECO 35,806)
      - 6,215 (ECO 6,220)
      - ``r25_release_1_2.rst``
+   * - 28
+     - 03a4cf2 to a3f5919
+     - timer sessions on release 1.2's final layouts: cause of the shift-mode gap, clock coverage before and after, sign-off timing only with ``scan_en`` free in shift mode (setup +201.9 in shift, func unchanged), base hand-off views with the new model check
+     - +201.9 (func +214.5)
+     - 0
+     - +8.6 SS, +4.7 FF
+     - 0
+     - 0 (DRC 0)
+     - 35,761 (ECO 35,806)
+     - 6,215 (ECO 6,220)
+     - ``r28_shift_coverage.rst``
