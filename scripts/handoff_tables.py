@@ -21,7 +21,7 @@ def table(header, rows):
 
 
 def signed(value):
-    return '--' if value in ('none', 'missing', None) else f'{float(value):+.1f}'
+    return 'n/a' if value in ('none', 'missing', None) else f'{float(value):+.1f}'
 
 
 def latencies(views):
@@ -65,7 +65,7 @@ def main():
                 cells += [signed(index[('func', corner, group, check)]['model_diff_ps']) for corner in CORNERS]
                 shift = [index[('shift', corner, group, check)]['model_diff_ps'] for corner in CORNERS]
                 values = [float(value) for value in shift if value not in ('none', 'missing')]
-                cells.append(signed(max(values, key=abs)) if values else '--')
+                cells.append(signed(max(values, key=abs)) if values else 'n/a')
                 rows.append(cells)
         out += [f'Model minus block, worst slack of each port group in ps, {name} revision', '',
                 table(['Port group', 'Check', 'SS', 'TT', 'FF', 'Shift, worst'], rows), '']
