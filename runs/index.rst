@@ -328,3 +328,25 @@ macros. The records beside this file give the cause and the fix.
      - 35,761 (ECO 35,806)
      - 6,215 (ECO 6,220)
      - ``r28_shift_coverage.rst``
+   * - 29
+     - a3f5919
+     - the record: ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone, every stage rebuilt, both revisions SIGNOFF PASS, final DEFs byte for byte run 23's
+     - +201.9 shift, +214.5 func (ECO +202.0, +214.4)
+     - 0
+     - +8.6 SS, +4.7 FF
+     - 0
+     - 0 (DRC 0)
+     - 35,761 (ECO 35,806)
+     - 6,215 (ECO 6,220)
+     - ``r29_release_1_3.rst``
+   * - 30
+     - 78fe79f
+     - release 1.3: ``make release`` from a fresh clone, every stage rebuilt, both revisions SIGNOFF PASS with ``--release``, clock coverage of both final layouts, hand-off views of both built and checked
+     - +201.9 shift, +214.5 func (ECO +202.0, +214.4)
+     - 0
+     - +8.6 SS, +4.7 FF
+     - 0
+     - 0 (DRC 0)
+     - 35,761 (ECO 35,806)
+     - 6,215 (ECO 6,220)
+     - ``r29_release_1_3.rst``
