@@ -33,7 +33,8 @@ set_design_rules -same_polarity
 set source_list [open $::env(SYNTH_SOURCES)]
 read_rtl -top $top [split [string trim [read $source_list]]]
 close $source_list
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# A speed grade's mode file sources the mode file one folder up
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $::env(SYNTH_SDC)
 
 file mkdir $out/stages
 synthesize -stages $out/stages
