@@ -1,3 +1,3 @@
-# Tarweed-RF functional mode: 850 MHz, scan_en held low
+# Tarweed-RF functional mode: scan_en held low, clk at the speed grade's period
 set mode func
 source [file join [file dirname [info script]] tarweed_rf.sdc]

@@ -1,8 +1,16 @@
 # Tarweed-RF constraints for every mode, in ps and fF; the mode file sets mode
 source /opt/signoff/sdc.tcl
 
+# Speed grade
+# The 1 GHz grade's mode files set speed_grade ahead of the mode file; it is cleared at the end, so
+# that a later read in the same session takes the 850 MHz grade again.
+if {![info exists speed_grade]} {
+  set speed_grade base
+}
+set functional_period [dict get {base 1176.0 fast 1000.0} $speed_grade]
+
 # Clocks
-set core_period [dict get {func 1176.0 flow 1176.0 shift 10000.0} $mode]
+set core_period [dict get [list func $functional_period flow $functional_period shift 10000.0] $mode]
 set ring_period 10000.0
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
@@ -87,12 +95,13 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_outside -max $scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
 if {$mode in {flow shift}} {
-  set_input_delay {*}$outside -max [dict get {flow 300 shift 500} $mode] [get_ports scan_en]
+  set scan_enable_budget [dict get {base {flow 300 shift 500} fast {flow 300 shift 400}} $speed_grade $mode]
+  set_input_delay {*}$outside -max $scan_enable_budget [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }
 
 # Asynchronous resets and crossings are bounded by one functional core period in every mode
-set crossing_bound 1176.0
+set crossing_bound $functional_period
 # The input delays only give the resets a start point; the bounds below replace their checks.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
@@ -117,3 +126,4 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks ring_clk]
 # No hold relation between asynchronous clocks here either.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+unset speed_grade

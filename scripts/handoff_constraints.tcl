@@ -10,7 +10,7 @@ if {$mode ni {func shift}} { error "unknown mode $mode" }
 # after the constraints, since the loads that they set are timed wrongly until then.
 read_block $views $corner
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $constraints_dir/$mode.sdc
 read_spef $views/$design.spef
 unset_timing_derate
 
@@ -32,7 +32,8 @@ foreach clock {clk ring_clk} {
 report_group_slacks signoff
 
 # Budgets of the specification, in ps after the mean clock arrival: max and min
-set core_period [dict get {func 1176.0 shift 10000.0} $mode]
+set functional_period [dict get {base 1176.0 fast 1000.0} $flow_grade]
+set core_period [dict get [list func $functional_period shift 10000.0] $mode]
 set scan_budget [dict get {func 500 shift 2500} $mode]
 set budgets [list \
   "Issue port (north)" clk input {issue_valid issue_data[*]} 530 0 \
@@ -46,8 +47,9 @@ set budgets [list \
   "" ring_clk input {scan_in[7]} $scan_budget 0 \
   "" ring_clk output {scan_out[7]} $scan_budget 0]
 if {$mode eq "shift"} {
-  lappend budgets "Scan enable in shift mode: 500 ps, as its ring-domain paths keep the crossing bound" \
-    clk input {scan_en} 500 0
+  set scan_enable_budget [dict get {base 500 fast 400} $flow_grade]
+  lappend budgets "Scan enable in shift mode: $scan_enable_budget ps, as its ring-domain paths keep the crossing bound" \
+    clk input {scan_en} $scan_enable_budget 0
 }
 
 # The exceptions close the sign-off constraints and name no reference pin
@@ -56,7 +58,10 @@ set lines [split [string trimright [read $channel]] \n]
 close $channel
 set first [lsearch -exact $lines "# Asynchronous resets and crossings are bounded by one functional core period in every mode"]
 if {$first < 0} { error "constraints/tarweed_rf.sdc has no section of resets and crossings" }
-set exceptions [lrange $lines $first end]
+# The bound is the grade's functional period, written out as a number
+set exceptions [lrange $lines $first end-1]
+if {[lindex $lines end] ne "unset speed_grade"} { error "constraints/tarweed_rf.sdc does not end by clearing the speed grade" }
+set exceptions [lmap line $exceptions { string map [list {$functional_period} $functional_period] $line }]
 if {[lsearch -regexp $exceptions {reference_pin|at_mean_arrival|\$outside|\$mode}] >= 0} {
   error "the resets and crossings of constraints/tarweed_rf.sdc depend on the mode or a reference pin"
 }

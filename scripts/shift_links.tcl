@@ -20,7 +20,7 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
 sta::set_path_divider /
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $constraints_dir/$mode.sdc
 # the loads that the constraints set are timed rightly once the parasitics are read again
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef

@@ -1,7 +1,8 @@
-include = ["signoff/tarweed_rf.limits.toml", "signoff/tarweed_rf_common.toml"]
+include = ["signoff/tarweed_rf.limits.toml", "signoff/tarweed_rf_common.toml", "signoff/tarweed_rf_850mhz.toml"]
 design = "design.json"
 
 [vars]
+constraints = "constraints"
 layout = "build/pnr"
 
 [files]

@@ -1,7 +1,8 @@
-include = ["signoff/tarweed_rf_eco.limits.toml", "signoff/tarweed_rf_common.toml"]
+include = ["signoff/tarweed_rf_eco.limits.toml", "signoff/tarweed_rf_common.toml", "signoff/tarweed_rf_850mhz.toml"]
 design = "build/eco/src/design.json"
 
 [vars]
+constraints = "constraints"
 layout = "build/eco/pnr"
 
 [files]
