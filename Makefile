@@ -13,6 +13,23 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SDC_FILES := constraints/tarweed_rf.sdc constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 FLOW_COMMON := flow/config.tcl flow/setup.tcl tools/layout_hooks.tcl
 
+# Speed grade. GRADE=fast builds the 1 GHz grade of the base revision from the same RTL, in build/fast,
+# with the grade's mode constraints and its settings in flow/grade_fast.tcl.
+GRADE ?= base
+ifeq ($(GRADE),fast)
+GRADE_BUILD := $(BUILD)/fast
+SYN := $(GRADE_BUILD)/syn
+PNR := $(GRADE_BUILD)/pnr
+SYNTH_SDC := constraints/fast/func.sdc
+SDC_FILES += constraints/fast/func.sdc constraints/fast/shift.sdc constraints/fast/flow.sdc
+FLOW_COMMON += flow/grade_fast.tcl
+export FLOW_GRADE := fast
+else ifeq ($(GRADE),base)
+GRADE_BUILD := $(BUILD)
+else
+$(error GRADE is base or fast)
+endif
+
 .PHONY: all hold_report image_final congestion_map synth floorplan pdn scan_swap place scan_stitch repair cts global_route route final gds figures signoff check_floorplan check_final image equivalence clean FORCE
 all: $(PNR)/placed.def check_floorplan
 
@@ -128,20 +145,20 @@ check_final: $(PNR)/final.def
 
 # Utilization, aspect ratio, threshold mix, skew and insertion delay of the final layout
 figures: $(PNR)/final.def
-	openroad -exit -no_splash -threads $(PNR_THREADS) scripts/final_figures.tcl > $(PNR)/logs/figures.log 2>&1 \
+	PNR_DIR=$(PNR) openroad -exit -no_splash -threads $(PNR_THREADS) scripts/final_figures.tcl > $(PNR)/logs/figures.log 2>&1 \
 		|| { tail -20 $(PNR)/logs/figures.log; exit 1; }
 	@sed -n '/^figure/,$$p' $(PNR)/logs/figures.log
 
 # Pictures of the placed and the final design
 image: $(PNR)/placed.def
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(PNR_THREADS) scripts/save_image.tcl > $(PNR)/logs/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR) openroad -exit -no_splash -threads $(PNR_THREADS) scripts/save_image.tcl > $(PNR)/logs/image.log 2>&1
 image_final: $(PNR)/final.def
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=final openroad -exit -no_splash -threads $(PNR_THREADS) scripts/save_image.tcl \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=final PNR_DIR=$(PNR) openroad -exit -no_splash -threads $(PNR_THREADS) scripts/save_image.tcl \
 		> $(PNR)/logs/image_final.log 2>&1
 
 # Congestion map of the global route, drawn from the heat map's bins
 congestion_map: $(PNR)/8_global_route.odb
-	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -threads $(PNR_THREADS) scripts/congestion_map.tcl \
+	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR) openroad -gui -exit -no_splash -threads $(PNR_THREADS) scripts/congestion_map.tcl \
 		> $(PNR)/logs/congestion_map.log 2>&1 || { tail -20 $(PNR)/logs/congestion_map.log; exit 1; }
 	python3 scripts/congestion_png.py $(PNR)/reports/congestion_map.csv $(PNR)/congestion.png --scale 3
 
@@ -201,6 +218,34 @@ eco_synth: $(ECO_SYN)/synth.v
 eco_route: $(ECO_PNR)/8_global_route.odb
 eco: $(ECO_PNR)/final.gds $(ECO_SYN)/synth.v
 
+# 1 GHz grade of the base revision: its design description (clk at 1.000 ns, the grade's constraints)
+# and its layout, built by this Makefile with GRADE=fast
+FAST := $(BUILD)/fast
+$(FAST)/design.json: design.json scripts/grade_design.py
+	@mkdir -p $(FAST)
+	python3 scripts/grade_design.py design.json --period-ns 1.0 --constraints constraints/fast > $@.new
+	@mv $@.new $@
+
+.PHONY: fast_design fast_placed fast
+fast_design: $(FAST)/design.json
+fast_placed: $(FAST)/design.json
+	$(MAKE) GRADE=fast all
+fast: $(FAST)/design.json
+	$(MAKE) GRADE=fast gds check_final figures
+
+# Worst setup path of each interface group at SS on a stage's database, with its wires estimated
+GROUP_STAGE ?= 6_placed
+GROUP_WIRES ?= $(if $(filter 6_placed 4_global_place 5_scan_stitch 7_cts,$(GROUP_STAGE)),placement,global_routing)
+.PHONY: group_paths
+group_paths:
+	@test -s $(PNR)/$(GROUP_STAGE).odb || { echo "no $(PNR)/$(GROUP_STAGE).odb"; exit 1; }
+	@rm -f $(PNR)/reports/group_paths.txt
+	for mode in func shift; do \
+		export GROUP_DB=$(PNR)/$(GROUP_STAGE).odb GROUP_WIRES=$(GROUP_WIRES) GROUP_LABEL=$(GROUP_STAGE) GROUP_MODE=$$mode; \
+		$(call layout_at,scripts/group_paths.tcl,$(PNR),$(SYN)/synth.v) || exit 1; \
+	done
+	@grep '^group' $(PNR)/reports/group_paths.txt
+
 # Hold buffers of a final layout by where they sit (shift, functional, port paths) and the clock leaves
 # and gates of their launch and capture registers; it reads the layout and never rebuilds it
 .PHONY: hold_report
@@ -214,7 +259,7 @@ HOLD_PNR ?= $(PNR)
 # setup at SS, hold at SS and FF, and hold on the shift links between gated scan flops. It reads the
 # layout and sign-off's parasitics as they stand and checks nothing.
 LINKS_PNR ?= $(PNR)
-LINKS_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
+LINKS_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)$(if $(filter fast,$(GRADE)),_fast)
 .PHONY: shift_links
 shift_links:
 	@for corner in slow fast; do \
@@ -226,30 +271,39 @@ shift_links:
 		grep -E '^(scan flops|worst)' $(LINKS_PNR)/logs/shift_links_$$corner.log; \
 	done
 
-# Sign-off of both revisions from the sources, then the project's own checks on both final netlists
-# and the ECO's supply wiring against the base's. The two sign-off runs go side by side, each with
-# SIGNOFF_JOBS jobs. Every step runs, and the target fails if any of them failed.
-SIGNOFF_JOBS ?= 6
+# Sign-off of the three levels from the sources (the base and packed-write revisions at 850 MHz, the
+# base revision's 1 GHz grade), then the project's own checks on every final netlist and layout and the
+# ECO's supply wiring against the base's. The sign-off runs go side by side, each with SIGNOFF_JOBS
+# jobs. Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 5
 SIGNOFF_FLAGS ?=
-signoff: $(PNR)/final.gds eco check_floorplan check_final figures
+FAST_PNR := $(FAST)/pnr
+signoff: $(PNR)/final.gds eco check_floorplan check_final figures fast
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$(DESIGN).log 2>&1 & base=$$!; \
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$(DESIGN)_eco.log 2>&1 & eco=$$!; \
-	wait $$base || failed=1; wait $$eco || failed=1; \
-	cat $(BUILD)/signoff_$(DESIGN).log $(BUILD)/signoff_$(DESIGN)_eco.log; \
+	signoff run signoff/$(DESIGN)_fast.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$(DESIGN)_fast.log 2>&1 & fast=$$!; \
+	wait $$base || failed=1; wait $$eco || failed=1; wait $$fast || failed=1; \
+	cat $(BUILD)/signoff_$(DESIGN).log $(BUILD)/signoff_$(DESIGN)_eco.log $(BUILD)/signoff_$(DESIGN)_fast.log; \
 	python3 scripts/check_supply_wiring $(PNR)/final.def $(ECO_PNR)/final.def || failed=1; \
+	python3 scripts/check_feed_points $(PNR)/feed_points.toml signoff/$(DESIGN)_850mhz.toml || failed=1; \
+	python3 scripts/check_feed_points $(FAST_PNR)/feed_points.toml signoff/$(DESIGN)_fast.toml || failed=1; \
 	tests/run_netsim scan $(PNR)/final.v $(PNR)/reports/scan_stitch.txt || failed=1; \
 	tests/run_netsim xcheck $(PNR)/final.v || failed=1; \
 	tests/run_netsim scan $(ECO_PNR)/final.v $(ECO_PNR)/reports/scan_stitch.txt || failed=1; \
 	tests/run_netsim xcheck $(ECO_PNR)/final.v || failed=1; \
+	tests/run_netsim scan $(FAST_PNR)/final.v $(FAST_PNR)/reports/scan_stitch.txt || failed=1; \
+	tests/run_netsim xcheck $(FAST_PNR)/final.v || failed=1; \
 	python3 scripts/check_clocking --def $(PNR)/final.def --label base --tree-built --jobs $(SIGNOFF_JOBS) \
 		--run $(BUILD)/clocking/base || failed=1; \
 	python3 scripts/check_clocking --def $(ECO_PNR)/final.def --label packed-write --tree-built --jobs $(SIGNOFF_JOBS) \
 		--run $(BUILD)/clocking/packed_write || failed=1; \
+	python3 scripts/check_clocking --def $(FAST_PNR)/final.def --label 1GHz --tree-built --jobs $(SIGNOFF_JOBS) \
+		--constraints constraints/fast --run $(BUILD)/clocking/fast || failed=1; \
 	test $$failed -eq 0
 
 # Release: the sign-off above with the release bars (nothing may be open), then the hand-off views of
-# both revisions, each built and checked. From a fresh clone it rebuilds every stage. The figures that
+# the three levels, each built and checked. From a fresh clone it rebuilds every stage. The figures that
 # it compares are recorded beforehand by make signoff SIGNOFF_FLAGS=--record, since sign-off records
 # only in a run of its own.
 .PHONY: release
@@ -257,8 +311,10 @@ release: SIGNOFF_FLAGS = --release
 release: signoff
 	$(MAKE) -j 3 handoff
 	$(MAKE) -j 3 handoff HANDOFF_PNR=$(ECO_PNR) HANDOFF_OUT=$(ECO)/handoff HANDOFF_REVISION=packed_write
+	$(MAKE) -j 3 handoff GRADE=fast
 	$(MAKE) shift_links
 	$(MAKE) shift_links LINKS_PNR=$(ECO_PNR) LINKS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco
+	$(MAKE) shift_links GRADE=fast
 
 # The integration notes' release tables (pin order, macro power) from the base's final layout and its
 # sign-off power run, and the hand-off tables from both revisions' model checks; RELEASE_SOURCE names
@@ -301,9 +357,9 @@ flow-cases:
 # The layout is read as it stands and never rebuilt from here, so its files are hashed into a stamp
 # rather than named as prerequisites. Another revision's views come from its own folders, for
 # example HANDOFF_PNR=build/eco/pnr HANDOFF_OUT=build/eco/handoff HANDOFF_REVISION=packed_write.
-HANDOFF_PNR ?= $(BUILD)/pnr
-HANDOFF_OUT ?= $(BUILD)/handoff
-HANDOFF_REVISION ?= base
+HANDOFF_PNR ?= $(GRADE_BUILD)/pnr
+HANDOFF_OUT ?= $(GRADE_BUILD)/handoff
+HANDOFF_REVISION ?= $(if $(filter fast,$(GRADE)),fast,base)
 HANDOFF_THREADS ?= 4
 HANDOFF_JOBS ?= 6
 HANDOFF_RUN = $(HANDOFF_OUT)/run
@@ -384,8 +440,11 @@ $(HANDOFF_RUN)/model_check.log: $(HANDOFF_BLOCK) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 	@grep -E '^(check|bad input|note)' $@
 
 # Every pin of the abstract on the final layout's pin, and the check failing on one moved pin
+# The 1 GHz grade's abstract is also held to the base revision's final layout, pins and supply pins, so
+# that either grade fits the slot.
+SLOT_DEF := $(BUILD)/pnr/final.def
 $(HANDOFF_RUN)/abstract_pins.log: $(HANDOFF_OUT)/$(DESIGN).lef $(HANDOFF_RUN)/inputs.stamp scripts/check_abstract_pins \
-		tests/cases/abstract_pin_moved.sed
+		tests/cases/abstract_pin_moved.sed $(if $(filter fast,$(GRADE)),$(SLOT_DEF))
 	python3 scripts/check_abstract_pins --lef $(HANDOFF_OUT)/$(DESIGN).lef --def $(HANDOFF_PNR)/final.def > $@.new 2>&1 \
 		|| { cat $@.new; exit 1; }
 	sed -f tests/cases/abstract_pin_moved.sed $(HANDOFF_OUT)/$(DESIGN).lef > $(HANDOFF_RUN)/moved_pin.lef
@@ -393,6 +452,14 @@ $(HANDOFF_RUN)/abstract_pins.log: $(HANDOFF_OUT)/$(DESIGN).lef $(HANDOFF_RUN)/in
 	@if python3 scripts/check_abstract_pins --lef $(HANDOFF_RUN)/moved_pin.lef --def $(HANDOFF_PNR)/final.def \
 		> $(HANDOFF_RUN)/abstract_pins_bad.log 2>&1; then echo "FAIL: the pin check passed a moved pin"; exit 1; fi
 	@grep '^FAIL' $(HANDOFF_RUN)/abstract_pins_bad.log | sed 's/^/bad input, moved pin: /' >> $@.new
+ifeq ($(GRADE),fast)
+	@echo "slot: against the 850 MHz base revision's final layout" >> $@.new
+	python3 scripts/check_abstract_pins --lef $(HANDOFF_OUT)/$(DESIGN).lef --def $(SLOT_DEF) --supply >> $@.new 2>&1 \
+		|| { cat $@.new; exit 1; }
+	@if python3 scripts/check_abstract_pins --lef $(HANDOFF_RUN)/moved_pin.lef --def $(SLOT_DEF) --supply \
+		> $(HANDOFF_RUN)/slot_bad.log 2>&1; then echo "FAIL: the slot check passed a moved pin"; exit 1; fi
+	@grep '^FAIL' $(HANDOFF_RUN)/slot_bad.log | sed 's/^/bad input, moved pin against the base: /' >> $@.new
+endif
 	@mv $@.new $@
 	@cat $@
 

@@ -4,7 +4,8 @@ set design tarweed_rf
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 set synth_netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "build/syn/synth.v"}]
-set flow_sdc constraints/flow.sdc
+set constraints_dir constraints
+set flow_sdc $constraints_dir/flow.sdc
 
 # Kit views
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -83,6 +84,10 @@ set slvt_share_limit 0.28
 # Repair
 set max_fanout 24
 set hold_margin 5
+# Setup repair works to these margins, on the placement with ideal clocks and from the tree on; at
+# 850 MHz every path has slack to spare, so the repair only mends misses
+set setup_margin_placed 0
+set setup_margin 0
 # Hold repair may use the kit's delay cells, which the pattern *xp* above bars, and leaves every path
 # at least the setup target (120 ps) and 40 ps that routing may take back
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -90,3 +95,10 @@ set hold_setup_keep 160
 
 # Threads
 set threads [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
+
+# Speed grade
+# The 1 GHz grade (FLOW_GRADE=fast) takes these settings and then its own from grade_fast.tcl.
+set flow_grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : "base"}]
+if {$flow_grade ne "base"} {
+  source [file join [file dirname [info script]] grade_$flow_grade.tcl]
+}

@@ -34,7 +34,7 @@ stage_log $stage "routed estimate: [slack_summary]"
 
 # Setup and electrical repair on the routed estimate, then the whole route again
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing

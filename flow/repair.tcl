@@ -25,7 +25,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin_placed
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
