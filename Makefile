@@ -64,7 +64,7 @@ $(PNR)/floorplan.stamp: $(SYN)/synth.v flow/floorplan.tcl $(FLOW_COMMON) $(SDC_F
 $(PNR)/1_floorplan.odb: $(PNR)/floorplan.stamp
 	$(call layout,flow/floorplan.tcl)
 
-$(PNR)/pdn.stamp: $(PNR)/1_floorplan.odb flow/pdn.tcl flow/feed_points.tcl $(FLOW_COMMON) FORCE
+$(PNR)/pdn.stamp: $(PNR)/1_floorplan.odb flow/pdn.tcl flow/pdn_grid.tcl flow/feed_points.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(PNR)/2_pdn.odb: $(PNR)/pdn.stamp
 	$(call layout,flow/pdn.tcl)
@@ -232,6 +232,20 @@ fast_placed: $(FAST)/design.json
 	$(MAKE) GRADE=fast all
 fast: $(FAST)/design.json
 	$(MAKE) GRADE=fast gds check_final figures
+
+# Static drop of the grade's grid on the 850 MHz routed layout, with the instance powers of the base
+# revision's sign-off scaled to the grade's clock, at the worst bump offset of each rail. It reads the
+# layout and the power report as they stand and writes only into its own folder.
+GRID_LAYOUT_DB ?= $(BUILD)/pnr/10_final.odb
+GRID_POWER ?= $(BUILD)/signoff/$(DESIGN)/power/instances.tsv
+.PHONY: grid_on_layout
+grid_on_layout:
+	@test -s $(GRID_LAYOUT_DB) && test -s $(GRID_POWER) || { echo "give GRID_LAYOUT_DB and GRID_POWER"; exit 1; }
+	@mkdir -p $(GRADE_BUILD)/grid
+	LAYOUT_DB=$(GRID_LAYOUT_DB) POWER_REPORT=$(GRID_POWER) GRID_DIR=$(GRADE_BUILD)/grid \
+		$(LAYOUT) scripts/grid_on_layout.tcl > $(GRADE_BUILD)/grid/grid_on_layout.log 2>&1 \
+		|| { tail -20 $(GRADE_BUILD)/grid/grid_on_layout.log; exit 1; }
+	@cat $(GRADE_BUILD)/grid/grid_on_layout.txt
 
 # Worst setup path of each interface group at SS on a stage's database, with its wires estimated
 GROUP_STAGE ?= 6_placed

@@ -69,6 +69,41 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 
 # Power grid
 set supply_volts 0.7
+set grid_pin_layer M9
+set rail_layers {M1 M2}
+set rail_width 0.018
+# Core straps in the order they are laid, each a layer and its add_pdn_stripe options. At the worst
+# bump offset the east macro column is 46 um from its nearest bump column, so the current runs east
+# on M6 and M8 and climbs from the macros through M6 and M7. M6 and M7 straps have the widest width
+# in their width table, and M8/M9 straps the widest the layers allow, with the 1.0 um spacing that
+# this width needs between VDD and VSS.
+set core_straps {
+  {M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+  {M6 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 0.513}
+  {M7 -width 0.544 -pitch 2.7 -offset 1.0}
+  {M8 -width 2.0 -pitch 6.0 -offset 2.0}
+  {M9 -width 2.0 -pitch 6.0 -offset 2.0}
+}
+# Vias, each a pair of layers and its add_pdn_connect options. The default V6 and V8 arrays break the
+# deck's cut rules, so both get a wider cut pitch.
+set core_connects {
+  {M1 M2}
+  {M2 M5}
+  {M5 M6}
+  {M6 M7 -cut_pitch 0.078}
+  {M7 M8}
+  {M8 M9 -cut_pitch 0.114}
+}
+# M5 straps over each macro's M4 supply stripes, trimmed within macro_grid_halo of another macro
+set macro_grid_halo $macro_halo
+set macro_straps {
+  {M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.6}
+}
+set macro_connects {
+  {M4 M5}
+  {M5 M6}
+}
+
 # Drop analysis load: each macro at its Liberty internal power at 850 MHz (4.7 mW) plus the
 # specification's 2.0 mW, and the standard cells at their sign-off total
 set macro_power_mw 6.7
@@ -76,6 +111,11 @@ set cell_power_mw 17.0
 set drop_limit_pct 3.0
 set bump_pitch 50.0
 set bump_pad 16.0
+# Layout-based check (scripts/grid_on_layout.tcl): sign-off's instance powers, reported at 850 MHz,
+# scaled to the grade's clock. The base grade has no ceiling of its own.
+set signoff_power_mhz 850.0
+set grade_clock_mhz 850.0
+set power_ceiling_mw {}
 
 # Placement
 set place_density 0.60

@@ -65,3 +65,56 @@ proc write_feed_points {toml_file vsrc_prefix die_width die_height volts offsets
   }
   close $toml
 }
+
+proc die_size {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  return [list [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+}
+
+# Drop of a rail in percent of the supply, with the rail fed at the bumps of one offset
+proc drop_at {net volts offset_x offset_y vsrc_prefix} {
+  lassign [die_size] die_width die_height
+  set points [feed_points $net $die_width $die_height $offset_x $offset_y]
+  if {![llength $points]} { error "no M9 strap of $net lies under a bump at offset $offset_x $offset_y" }
+  set vsrc [open $vsrc_prefix.$net.vsrc w]
+  foreach point $points {
+    lassign $point x y width
+    puts $vsrc [format "%.3f, %.3f, %.3f, %.3f" $x $y $width [expr {$net eq "VDD" ? $volts : 0.0}]]
+  }
+  close $vsrc
+  with_output_to_variable report {
+    analyze_power_grid -net $net -vsrc $vsrc_prefix.$net.vsrc
+  }
+  if {![regexp {Worstcase IR drop:\s+([-0-9.eE]+)\s*(m?V)} $report -> drop unit]} {
+    error "no drop figure for $net at offset $offset_x $offset_y"
+  }
+  if {$unit eq "mV"} { set drop [expr {$drop / 1000.0}] }
+  return [expr {100.0 * $drop / $volts}]
+}
+
+# Worst offset of a rail: a coarse grid of offsets, then a fine grid around the worst. Each figure
+# goes to the channel sweep, and the result is {percent offset_x offset_y}.
+proc worst_bump_offset {net volts vsrc_prefix sweep} {
+  global bump_pitch
+  set worst {-1 0 0}
+  foreach step {coarse fine} {
+    if {$step eq "coarse"} {
+      set xs [lmap i {0 1 2 3 4 5 6 7 8 9} { expr {$i * 0.1 * $bump_pitch} }]
+      set ys [lmap i {0 1 2 3 4} { expr {$i * 0.2 * $bump_pitch} }]
+    } else {
+      lassign $worst percent centre_x centre_y
+      set xs [lmap i {-4 -3 -2 -1 1 2 3 4} { expr {fmod($centre_x + $i + $bump_pitch, $bump_pitch)} }]
+      set ys [lmap i {-2 -1 0 1 2} { expr {fmod($centre_y + 2.5 * $i + $bump_pitch, $bump_pitch)} }]
+    }
+    foreach offset_x $xs {
+      foreach offset_y $ys {
+        set percent [drop_at $net $volts $offset_x $offset_y $vsrc_prefix]
+        puts $sweep [format "%s %6.2f %6.2f %6.3f" $net $offset_x $offset_y $percent]
+        if {$percent > [lindex $worst 0]} { set worst [list $percent $offset_x $offset_y] }
+      }
+    }
+  }
+  return $worst
+}

@@ -29,7 +29,7 @@ input_ns = [0.0, 0.4]
 # 16 um pads), as the pdn stage's sweep found them and wrote them to build/fast/pnr/feed_points.toml
 [power]
 mode = "func"
-# VDD bumps from (11.00, 45.00) um on, every 50 um
-sources.VDD = [["M9", 18.080, 45.000], ["M9", 12.080, 45.000], ["M9", 6.080, 45.000], ["M9", 18.080, 95.000], ["M9", 12.080, 95.000], ["M9", 6.080, 95.000], ["M9", 66.080, 45.000], ["M9", 60.080, 45.000], ["M9", 54.080, 45.000], ["M9", 66.080, 95.000], ["M9", 60.080, 95.000], ["M9", 54.080, 95.000], ["M9", 114.080, 45.000], ["M9", 108.080, 45.000], ["M9", 114.080, 95.000], ["M9", 108.080, 95.000]]
-# VSS bumps from (15.00, 40.00) um on, every 50 um
-sources.VSS = [["M9", 21.080, 40.000], ["M9", 15.080, 40.000], ["M9", 9.080, 40.000], ["M9", 21.080, 90.000], ["M9", 15.080, 90.000], ["M9", 9.080, 90.000], ["M9", 69.080, 40.000], ["M9", 63.080, 40.000], ["M9", 57.080, 40.000], ["M9", 69.080, 90.000], ["M9", 63.080, 90.000], ["M9", 57.080, 90.000], ["M9", 117.080, 40.000], ["M9", 111.080, 40.000], ["M9", 117.080, 90.000], ["M9", 111.080, 90.000]]
+# VDD bumps from (11.00, 0.00) um on, every 50 um
+sources.VDD = [["M9", 18.080, 50.000], ["M9", 12.080, 50.000], ["M9", 6.080, 50.000], ["M9", 18.080, 100.000], ["M9", 12.080, 100.000], ["M9", 6.080, 100.000], ["M9", 66.080, 50.000], ["M9", 60.080, 50.000], ["M9", 54.080, 50.000], ["M9", 66.080, 100.000], ["M9", 60.080, 100.000], ["M9", 54.080, 100.000], ["M9", 114.080, 50.000], ["M9", 108.080, 50.000], ["M9", 114.080, 100.000], ["M9", 108.080, 100.000]]
+# VSS bumps from (15.00, 0.00) um on, every 50 um
+sources.VSS = [["M9", 21.080, 50.000], ["M9", 15.080, 50.000], ["M9", 9.080, 50.000], ["M9", 21.080, 100.000], ["M9", 15.080, 100.000], ["M9", 9.080, 100.000], ["M9", 69.080, 50.000], ["M9", 63.080, 50.000], ["M9", 57.080, 50.000], ["M9", 69.080, 100.000], ["M9", 63.080, 100.000], ["M9", 57.080, 100.000], ["M9", 117.080, 50.000], ["M9", 111.080, 50.000], ["M9", 117.080, 100.000], ["M9", 111.080, 100.000]]
