@@ -10,9 +10,14 @@ set grade_clock_mhz 1000.0
 set power_ceiling_mw 152.0
 set macro_power_mw 7.86
 set cell_power_mw [expr {$power_ceiling_mw - 16 * $macro_power_mw}]
-# M8 carries power only, so its straps are narrow and close. Two more sets of M5 straps run down the
-# channels beside the macro columns, where the macro clock branch's buffers sit, and the core straps
-# reach the macros' edges. M9 and so the supply pins stay as at 850 MHz.
+# M8 carries power only, so it takes 0.48 um straps at 0.08 um spacing, under the 0.5 um width from
+# which the LEF asks 0.5 um or more between VDD and VSS. Two more sets of M5 straps stand just outside
+# the halo edges of the four macro columns, where the rows end and the macro clock branch's buffers
+# sit, at the columns' pitch (36.666 um) rounded to whole M5 tracks. M9 and so the supply pins stay
+# as at 850 MHz.
+# The macro grids take no halo. With 2.0 um, each lost its M5 straps next to the macro it abuts, which
+# left 2.4 to 2.8 um of that macro's M4 stripes fed from one end or not at all. A halo of 0 takes the
+# instance's own, and the floorplan sets none.
 set core_straps {
   {M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
   {M6 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 0.513}

@@ -23,7 +23,7 @@ read_db $layout_db
 set block [ord::get_db_block]
 
 # Grid of the grade in place of the layout's own
-# pdngen -ripup takes the rails as well, and they come back unchanged: with the 850 MHz settings the
+# pdngen -ripup takes the rails too. They come back unchanged, and with the 850 MHz settings the
 # rebuilt special wiring equals that of the routed layout.
 source [file join $flow_dir pdn_grid.tcl]
 pdngen -ripup
@@ -103,7 +103,23 @@ proc worst_pin {net voltage_file} {
   return $worst
 }
 
-# Drop at the worst bump offset of each rail, as the pdn stage finds it
+# Bump offsets of the layout's own feed points, which sign-off reads, from the comments that
+# write_feed_points puts in
+set stage_offsets {}
+set stage_feed [file join [file dirname $layout_db] feed_points.toml]
+if {[file exists $stage_feed]} {
+  set toml [open $stage_feed]
+  foreach line [split [read $toml] \n] {
+    if {[regexp {^# (VDD|VSS) bumps from \(([-0-9.]+), ([-0-9.]+)\)} $line -> net offset_x offset_y]} {
+      dict set stage_offsets $net [list $offset_x $offset_y]
+    }
+  }
+  close $toml
+}
+
+# Drop at the worst bump offset of each rail, as the pdn stage finds it, and at the offsets that
+# sign-off was given. The sweep searches around its coarse worst only, so the given offsets count
+# for the worst as well.
 source [file join $flow_dir feed_points.tcl]
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0.0
@@ -112,7 +128,16 @@ foreach {load cell_factor} $loads {
   set block_mw [expr {($cell_watts * $cell_factor + $macro_watts) * 1e3}]
   set sweep [open $out_dir/bump_offsets.$load.txt w]
   foreach net {VDD VSS} {
-    lassign [worst_bump_offset $net $supply_volts $out_dir/sweep $sweep] percent offset_x offset_y
+    set worst [worst_bump_offset $net $supply_volts $out_dir/sweep $sweep]
+    if {[dict exists $stage_offsets $net]} {
+      lassign [dict get $stage_offsets $net] offset_x offset_y
+      set percent [drop_at $net $supply_volts $offset_x $offset_y $out_dir/stage]
+      puts $sweep [format "%s %6.2f %6.2f %6.3f" $net $offset_x $offset_y $percent]
+      note [format "%s %s: %.3f%% at the offset of %s, bumps from (%.2f, %.2f) um on" $net $load \
+        $percent $stage_feed $offset_x $offset_y]
+      if {$percent > [lindex $worst 0]} { set worst [list $percent $offset_x $offset_y] }
+    }
+    lassign $worst percent offset_x offset_y
     drop_at $net $supply_volts $offset_x $offset_y $out_dir/feed.$load
     analyze_power_grid -net $net -vsrc $out_dir/feed.$load.$net.vsrc -voltage_file $out_dir/voltage.$load.$net.csv \
       -enable_em -em_outfile $out_dir/current.$load.$net.csv
