@@ -35,3 +35,23 @@ tarweed_rf_eco,setup_slack_ns,0.201987
 tarweed_rf_eco,synth_cells,30375
 tarweed_rf_eco,timed_endpoints,52820
 tarweed_rf_eco,wire_length_um,383958
+tarweed_rf_fast,bench_cycles,4030
+tarweed_rf_fast,bench_uniform_ops_per_cycle,1
+tarweed_rf_fast,bench_vector_ops_per_cycle,1
+tarweed_rf_fast,bench_window_cycles,2400
+tarweed_rf_fast,cell_area_um2,6239.28
+tarweed_rf_fast,core_area_um2,20155
+tarweed_rf_fast,die_area_um2,20775.3
+tarweed_rf_fast,die_aspect_ratio,1.18694
+tarweed_rf_fast,energy_per_cycle_pj,144.072
+tarweed_rf_fast,excepted_endpoints,1710
+tarweed_rf_fast,exceptions,9
+tarweed_rf_fast,hold_slack_ns,0.002707
+tarweed_rf_fast,max_delays_ns,1
+tarweed_rf_fast,period_ns,1
+tarweed_rf_fast,power_mw,144.072
+tarweed_rf_fast,setup_slack_ns,0.071009
+tarweed_rf_fast,synth_cells,30426
+tarweed_rf_fast,timed_endpoints,52810
+tarweed_rf_fast,vector_ops_per_ns,1
+tarweed_rf_fast,wire_length_um,386948
