@@ -173,6 +173,83 @@ issue word's field count, the pin counts against the edges, write forwarding
 at the meeting edge, scan chains kept within one clock domain, and the ECO's
 size against its 300-cell limit.
 
+1 GHz speed grade
+-----------------
+
+The plan's section on the 1 GHz grade and its locked limits were reviewed
+before any work on the grade, by a reviewer who had no part in them and got
+only the requirements, the plan and the limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - The scalar writeback's base capture took about 300 ps at SS at
+       850 MHz, and 1 GHz leaves it 315 ps less setup and derate, about
+       20 ps short. The fallback was an RTL change, which would rebuild and
+       reopen both released 850 MHz revisions, whose ECO is a script on the
+       frozen database.
+     - high
+     - A change for this grade alone would be a patch in a folder of its
+       own, applied to a copy of the RTL. The 850 MHz RTL, scripts and
+       layouts stay as released, and the locked testbench passes on both.
+     - run 31 (placed timing by port group at 1 GHz before any change: the
+       base capture at +71.0 ps, so no RTL change was made), the 850 MHz
+       final DEFs compared byte for byte with run 23's after every change
+       to a shared script (runs 34 and 35)
+   * - 14
+     - A 144 x 144 um die passes a die area of at most 20,776 um2 and an
+       aspect ratio of 0.8 to 1.25, yet its south pins no longer line up
+       with the lanes, so the grade does not fit the slot.
+     - medium
+     - The locked limits hold the die at 157.032 x 132.300 um, and every pin
+       keeps the base revision's position and layer.
+     - sign-off goals on die width and height, the abstract pin check of
+       the 1 GHz grade against the base revision's final layout (signal and
+       supply pins), seen failing on a moved pin, in ``make handoff
+       GRADE=fast``
+   * - 15
+     - The 850 MHz grid at 1 GHz reads VDD 3.28% and VSS 3.10%, and 3.44% at
+       the energy ceiling. The floorplan analysis holds only the macros, not
+       the logic or the clock buffer at the worst point, so a short grid
+       shows up only at sign-off.
+     - medium
+     - A grid of the grade's own, sized for both rails with margin for the
+       energy ceiling, and judged before placement also on the 850 MHz
+       routed layout with its instance power scaled to 1 GHz.
+     - run 33 (sign-off of the routed grade on the 850 MHz grid: VDD 3.14%,
+       VSS 2.99%, both at the east macro clock buffer), the grid run record,
+       then the sign-off ``ir`` check
+   * - 16
+     - A chip built on the packed-write revision that drops in the 1 GHz
+       grade gets a whole-lane write for a 16-bit result with ``wb_half`` at
+       01, since this grade ignores ``wb_half``.
+     - medium
+     - The plan and the integration notes claim the slot for the base
+       revision only. The packed-write revision at 1 GHz is later work.
+     - the integration notes' section on the speed grade
+   * - 17
+     - The limits' comment said that the size bar is twice the planned
+       50,000 cells, but the sign-off size check allows 1.5 times the
+       ``cells`` setting.
+     - low
+     - The comment now says what the check does: ``cells`` is twice the
+       estimate, so that synthesis settings alone do not trip it.
+     - none needed
+
+Checked and found sound in that review: the port budget arithmetic at 1 GHz
+(435, 495, 375 and 315 ps), the macro read path against 965 ps, the 2.35 mW
+allowance as the same energy per cycle, the energy ceiling's formula and
+headroom, the throughput goal, the 1,000 ps crossing bound against the
+handshake, the synchronisers' resolution time, hold's independence of the
+period, and the limits file's modes on every period and budget entry.
+
 Layout findings
 ---------------
 

@@ -180,6 +180,42 @@ the sixteen macros             about 107.6 mW as sign-off counts them
 block total (workload run)     see the README's table
 =============================  ===========================================
 
+1 GHz grade
+-----------
+
+The base revision also comes as a 1 GHz grade, built with ``make GRADE=fast``
+and signed off as ``tarweed_rf_fast``. Its views come from ``make handoff
+GRADE=fast`` into ``build/fast/handoff``, in the same form as the 850 MHz
+views. It is the same RTL, with the same outline, pins, pin layers and
+supply pins, so a chip can place either grade of the base revision in the
+same slot: ``make handoff GRADE=fast`` holds the grade's abstract against
+the 850 MHz base revision's final layout, every signal pin on its position
+and layer and every supply pin shape present, and fails on a moved pin.
+
+=================================  =============================================================
+Item                               1 GHz grade (sign-off run 37)
+=================================  =============================================================
+``clk``                            1,000 ps in ``func``, 10 ns in ``shift``; ``ring_clk`` 10 ns
+crossing bound                     1,000 ps (``set_max_delay -ignore_clock_latency``)
+``scan_en`` in shift mode          400 ps after the mean clock arrival at the registers
+port delays                        as at 850 MHz, in ps
+power at the workload (TT)         144.1 mW, of which macros 16 x (Liberty power + 2.35 mW)
+energy per cycle                   144.1 pJ (at most 152 pJ)
+static drop at the worst offset    VDD 1.94%, VSS 1.72%
+SLVT share                         2.8% of cells
+setup at SS, hold at FF            +71.0 ps, +2.7 ps
+=================================  =============================================================
+
+The grade has its own power grid: M8 carries narrow straps every 1.12 um,
+and M5 has more straps beside the macro columns. M9, and so the supply pins,
+are those of the 850 MHz grade. The chip's grid must supply the grade's
+higher current (144.1 mW against 123.2 mW).
+
+The packed-write change is not in this grade. It ignores ``wb_half`` and
+writes a whole lane for a 16-bit result, so a chip built on the packed-write
+revision cannot take it in that slot. Only the base revision's slot is
+claimed.
+
 Clocks and resets
 -----------------
 

@@ -458,3 +458,88 @@ with signal wires, so ``scripts/check_supply_wiring`` compares the VDD and VSS
 special wiring of the two final DEFs piece by piece; ``make signoff`` runs it,
 and CI shows it failing on a copy with one strap moved
 (``tests/cases/strap_moved.sed``).
+
+1 GHz speed grade
+-----------------
+
+The base revision also ships as a 1 GHz grade, the sign-off level
+``tarweed_rf_fast``, for the chips that need one vector operation per
+nanosecond. It is the same design: the same RTL with the same
+``SCALAR_ENTRIES``, testbench, scan chains, clock names and modes, die,
+macro placement, and every pin on its base position and layer, so that the
+chip can place either grade in the same slot. ``make GRADE=fast`` builds it
+in ``build/fast`` from the same scripts, with its mode constraints in
+``constraints/fast`` (which set the grade and source the 850 MHz mode files)
+and its settings in ``flow/grade_fast.tcl``. The packed-write change is not
+applied to it, so it ignores ``wb_half``, and a chip built on the
+packed-write revision cannot take it in that slot.
+
+===========================================  ======================  ======================
+Item                                         850 MHz                 1 GHz
+===========================================  ======================  ======================
+``clk`` in ``func``                          1,176 ps                1,000 ps
+``clk`` in ``shift``, ``ring_clk``           10 ns                   10 ns
+crossing bound, ``clk`` and ``ring_clk``     1,176 ps                1,000 ps
+``scan_en`` budget in ``shift``              500 ps                  400 ps
+each macro in power and drop                 Liberty power + 2.0 mW  Liberty power + 2.35 mW
+energy per cycle at the workload (TT)        144.9 pJ                at most 152 pJ
+===========================================  ======================  ======================
+
+The port delays stay as the specification gives them in picoseconds,
+because the scheduler's logic and the writeback wire from the far end of the
+lanes do not get faster with this block's clock. After 35 ps of setup
+uncertainty each port leaves this much of the 1,000 ps period to the block:
+
+=======================  ===========  =========  =========
+Port                     Delay        850 MHz    1 GHz
+=======================  ===========  =========  =========
+``issue_valid``, data    530 ps in    611 ps     435 ps
+``issue_ready``          470 ps out   671 ps     495 ps
+``operand_*``            590 ps out   551 ps     375 ps
+``wb_*``                 650 ps in    491 ps     315 ps
+``ring_*``               4 ns         5,965 ps   5,965 ps
+=======================  ===========  =========  =========
+
+The tightest port path is the scalar writeback's base capture
+(``wb_scalar_wave`` through the base-pointer select into
+``u_scalar_writeback.write_base``). Placed at 1 GHz with the 850 MHz
+settings it had +71 ps at SS (run 31), so no RTL change was needed. The macro
+read path (240 ps with the macro's 10% derate) fits the 965 ps easily.
+
+The macros' 2.0 mW allowance is energy per access, so it scales with the
+clock to 2.35 mW. The ``scan_en`` budget in shift mode is held to the
+1,000 ps crossing bound, because ``scan_en`` also reaches the ring domain. On
+the 850 MHz layout its worst path into the ring node takes 474 ps from the
+pin, with uncertainty and setup, and 400 ps is the largest round budget that
+leaves it the flow's setup target under the bound.
+
+The grade has its own grid, sized at the worst bump offset of each rail
+for the power that the energy ceiling allows (152 mW). The 850 MHz grid
+would read VDD 3.14% and VSS 2.99% in sign-off at 1 GHz (run 33).
+
+======  ===============  ==============  ==============================================
+Layer   Width            Pitch           Change from 850 MHz
+======  ===============  ==============  ==============================================
+M5      0.12 um          36.672 um       two more sets, just outside each macro
+                                         column's halo, beside the macro clock buffers
+M8      0.48 um          1.12 um         power only, so its pitch closes; 2.0 um at
+                                         6.0 um before
+M5      0.12 um          1.08 um         over each macro, now up to the macro's edge
+                                         (no halo), so that no M4 stripe is fed from
+                                         one end only
+======  ===============  ==============  ==============================================
+
+M9, and so the supply pins, are the 850 MHz grade's. The floorplan analysis
+reads VDD 2.24% and VSS 2.11%, and the 850 MHz routed layout with its
+instance power scaled to 1 GHz reads 1.94% and 1.80% (2.17% and 2.01% at
+the ceiling). Both are needed: the floorplan analysis holds neither the
+logic where it sits nor the macro clock buffers, and each change alone
+passed only one of the two (run 35).
+
+The flow repairs setup to a 60 ps target at SS from the tree on, and to
+90 ps on the placement with ideal clocks, since the tree's skew and derate
+took 30 ps from every path in the first run. Hold repair keeps that target
+and 40 ps for routing (100 ps of setup), where the 850 MHz grade keeps 160 ps:
+at 160 ps, the ``wb_data`` input paths, with 170 to 185 ps of setup, had no
+room for a delay cell (run 31). Hold itself does not depend on the period,
+and is repaired to the same 5 ps margin.

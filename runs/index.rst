@@ -350,3 +350,91 @@ macros. The records beside this file give the cause and the fix.
      - 35,761 (ECO 35,806)
      - 6,215 (ECO 6,220)
      - ``r29_release_1_3.rst``
+   * - 31
+     - 697ee8a, with the 850 MHz repair settings
+     - 1 GHz grade: placement, tree and global route with every 850 MHz setting; worst path of each group at placement
+     - +68.9 placed, +49.5 global route
+     - 0
+     - +5.5 SS, +1.3 FF (50 ends short of the margin)
+     - 0
+     - not routed
+     - 36,534
+     - n/a
+     - ``r31_fast_grade.rst``
+   * - 32
+     - 697ee8a
+     - 1 GHz grade with its repair settings: routed, 850 MHz grid
+     - +75.0 extracted
+     - 0
+     - +8.5 SS, +5.1 FF
+     - 0
+     - 0
+     - 36,968
+     - 6,345 (run 33)
+     - ``r31_fast_grade.rst``
+   * - 33
+     - 697ee8a
+     - 1 GHz grade, sign-off of run 32: fails ``ir`` (VDD 3.14%, VSS 2.99%)
+     - +77.5
+     - 0
+     - +3.6
+     - 0
+     - 0 (DRC 0)
+     - 36,968
+     - 6,345
+     - ``r31_fast_grade.rst``
+   * - 34
+     - 697ee8a
+     - both 850 MHz revisions rebuilt after the speed grade entered the shared constraints and settings: final DEFs byte for byte run 23's
+     - +214.5 (unchanged)
+     - 0
+     - unchanged
+     - 0
+     - 0
+     - 35,761 (ECO 35,806)
+     - 6,215
+     - ``r31_fast_grade.rst``
+   * - 35
+     - candidates on 3622c1c
+     - grid candidates of the 1 GHz grade: floorplan analysis and the 850 MHz layout at 1 GHz
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r31_fast_grade.rst``
+   * - 36
+     - 3622c1c
+     - 1 GHz grade on its own grid, routed; both 850 MHz revisions rebuilt with the grid as settings, final DEFs byte for byte run 23's
+     - +69.8 extracted
+     - 0
+     - +11.0 SS, +5.5 FF
+     - 0
+     - 0
+     - 36,319
+     - 6,239 (run 37)
+     - ``r31_fast_grade.rst``
+   * - 37
+     - 3622c1c
+     - 1 GHz grade: sign-off with ``--record``, SIGNOFF PASS; drop VDD 1.94%, VSS 1.72%; 144.1 pJ a cycle
+     - +71.0
+     - 0
+     - +11.1 SS, +2.7 FF
+     - 0
+     - 0 (DRC 0)
+     - 36,319
+     - 6,239
+     - ``r31_fast_grade.rst``
+   * - 38
+     - 3622c1c
+     - 1 GHz grade: hand-off views, model check within 2.71 ps, abstract held to the base revision's final layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r31_fast_grade.rst``
