@@ -331,7 +331,7 @@ release: signoff
 	$(MAKE) shift_links GRADE=fast
 
 # The integration notes' release tables (pin order, macro power) from the base's final layout and its
-# sign-off power run, and the hand-off tables from both revisions' model checks; RELEASE_SOURCE names
+# sign-off power run, and the hand-off tables from the three levels' model checks; RELEASE_SOURCE names
 # the run and commit, for example "run 13, commit abc1234"
 .PHONY: release_tables
 release_tables:
@@ -339,7 +339,8 @@ release_tables:
 	python3 scripts/release_tables.py --def $(PNR)/final.def --power $(BUILD)/signoff/$(DESIGN)/power/instances.tsv \
 		--limits signoff/$(DESIGN).limits.toml --source "$(RELEASE_SOURCE)" > doc/release_tables.rst.new
 	mv doc/release_tables.rst.new doc/release_tables.rst
-	python3 scripts/handoff_tables.py --revision base $(BUILD)/handoff --revision packed-write $(ECO)/handoff \
+	python3 scripts/handoff_tables.py --revision "base revision" $(BUILD)/handoff \
+		--revision "packed-write revision" $(ECO)/handoff --revision "1 GHz grade" $(FAST)/handoff \
 		--source "$(RELEASE_SOURCE)" > doc/handoff_tables.rst.new
 	mv doc/handoff_tables.rst.new doc/handoff_tables.rst
 

@@ -438,3 +438,25 @@ macros. The records beside this file give the cause and the fix.
      - n/a
      - n/a
      - ``r31_fast_grade.rst``
+   * - 39
+     - 64d31d4
+     - CI in a fresh clone with an empty home folder: 16 checks, the grade's five new, 10 min 5 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r39_release_1_4.rst``
+   * - 40
+     - 1ebb51c
+     - release 1.4: ``make release`` from a fresh clone, every stage of three levels rebuilt, SIGNOFF PASS with ``--release`` for each, the project's checks on the three final layouts, hand-off views of all three built and checked; final DEFs byte for byte runs 23 and 36
+     - +214.5 base, +71.0 1 GHz (ECO +214.4)
+     - 0
+     - +4.7 FF base, +2.7 FF 1 GHz (ECO +4.4)
+     - 0
+     - 0 (DRC 0)
+     - 35,761 (ECO 35,806, 1 GHz 36,319)
+     - 6,215 (ECO 6,220, 1 GHz 6,239)
+     - ``r39_release_1_4.rst``

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the integration notes' hand-off tables from the model checks of both revisions."""
+"""Writes the integration notes' hand-off tables from the model checks of each level."""
 import argparse
 import csv
 import os
@@ -52,7 +52,7 @@ def main():
             ring = found[(corner, 'ring_clk')]
             rows.append([name, corner, f'{clk[0]} to {clk[1]}', f'{ring[0]} to {ring[1]}'])
     out += ['Clock arrival at the reference registers after the block\'s clock pins, functional mode, in ps', '',
-            table(['Revision', 'Corner', 'clk', 'ring_clk'], rows), '']
+            table(['Level', 'Corner', 'clk', 'ring_clk'], rows), '']
 
     # Model against block
     for name, views in args.revision:
@@ -67,7 +67,7 @@ def main():
                 values = [float(value) for value in shift if value not in ('none', 'missing')]
                 cells.append(signed(max(values, key=abs)) if values else 'n/a')
                 rows.append(cells)
-        out += [f'Model minus block, worst slack of each port group in ps, {name} revision', '',
+        out += [f'Model minus block, worst slack of each port group in ps, {name}', '',
                 table(['Port group', 'Check', 'SS', 'TT', 'FF', 'Shift, worst'], rows), '']
 
         budget = [abs(float(row['budget_diff_ps'])) for row in checks if row['budget_diff_ps'] not in ('none', 'missing')]
@@ -76,7 +76,7 @@ def main():
                  if row['mode'] == 'func' and row['timer_diff_ps'] not in ('none', 'missing')]
         macro_text = ('moves no port group at all' if max(macro) == 0
                       else f'moves no port group by more than {max(macro):.2f} ps')
-        out += [f'In the {name} revision the hand-off constraints give the block the sign-off constraints\' slack '
+        out += [f'In the {name} the hand-off constraints give the block the sign-off constraints\' slack '
                 f'to within {max(budget):.2f} ps in every group, mode and corner, and the macro\'s 10% derate '
                 f'{macro_text}. In functional mode the sign-off timer reads the block {min(timer):+.1f} to '
                 f'{max(timer):+.1f} ps against the layout tool.', '']
