@@ -202,7 +202,7 @@ only the requirements, the plan and the limits.
      - run 31 (placed timing by port group at 1 GHz before any change: the
        base capture at +71.0 ps, so no RTL change was made), the 850 MHz
        final DEFs compared byte for byte with run 23's after every change
-       to a shared script (runs 34 and 35)
+       to a shared script (runs 34, 36 and 40)
    * - 14
      - A 144 x 144 um die passes a die area of at most 20,776 um2 and an
        aspect ratio of 0.8 to 1.25, yet its south pins no longer line up
@@ -224,8 +224,9 @@ only the requirements, the plan and the limits.
        energy ceiling, and judged before placement also on the 850 MHz
        routed layout with its instance power scaled to 1 GHz.
      - run 33 (sign-off of the routed grade on the 850 MHz grid: VDD 3.14%,
-       VSS 2.99%, both at the east macro clock buffer), the grid run record,
-       then the sign-off ``ir`` check
+       VSS 2.99%, both at the east macro clock buffer), the candidate grids
+       on both rails in both analyses (runs 35 and 36), then the sign-off
+       ``ir`` check (run 37: VDD 1.94%, VSS 1.72%)
    * - 16
      - A chip built on the packed-write revision that drops in the 1 GHz
        grade gets a whole-lane write for a 16-bit result with ``wb_half`` at
