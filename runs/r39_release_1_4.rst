@@ -8,7 +8,8 @@ Run 39: CI
 ----------
 
 ``.ci/run`` in a fresh clone of 64d31d4, with an empty home folder, passed
-16 checks in 10 min 5 s. The five new ones are the grade's: its placement
+16 checks in 10 min 5 s, and again at 8765d0b, the release record's
+commit, in 10 min 9 s. The five new ones are the grade's: its placement
 with the floorplan and scan check, its lock, design and bench checks, its
 feed points, its early sign-off run and its clock coverage on the placed
 design.
