@@ -16,6 +16,8 @@ FLOW_COMMON := flow/config.tcl flow/setup.tcl tools/layout_hooks.tcl
 # Speed grade. GRADE=fast builds the 1 GHz grade of the base revision from the same RTL, in build/fast,
 # with the grade's mode constraints and its settings in flow/grade_fast.tcl.
 GRADE ?= base
+FAST := $(BUILD)/fast
+FAST_ECO_DESIGN := $(FAST)/eco/design.json
 ifeq ($(GRADE),fast)
 GRADE_BUILD := $(BUILD)/fast
 SYN := $(GRADE_BUILD)/syn
@@ -30,7 +32,7 @@ else
 $(error GRADE is base or fast)
 endif
 
-.PHONY: all hold_report image_final congestion_map synth floorplan pdn scan_swap place scan_stitch repair cts global_route route final gds figures signoff check_floorplan check_final image equivalence clean FORCE
+.PHONY: all hold_report image_final congestion_map synth floorplan pdn scan_swap place spares scan_stitch repair cts global_route route final gds figures signoff check_floorplan check_final image equivalence clean FORCE
 all: $(PNR)/placed.def check_floorplan
 
 # Content stamps. A stamp holds the hashes of a stage's inputs and is rewritten only when they
@@ -79,7 +81,12 @@ $(PNR)/place.stamp: $(PNR)/3_scan.odb flow/place.tcl $(FLOW_COMMON) $(SDC_FILES)
 $(PNR)/4_global_place.odb: $(PNR)/place.stamp
 	$(call layout,flow/place.tcl)
 
-$(PNR)/scan_stitch.stamp: $(PNR)/4_global_place.odb flow/scan_stitch.tcl flow/scan_common.tcl $(SYN)/synchronisers.tcl $(FLOW_COMMON) FORCE
+$(PNR)/spares.stamp: $(PNR)/4_global_place.odb flow/spares.tcl flow/scan_common.tcl $(SYN)/synchronisers.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(PNR)/4_spares.odb: $(PNR)/spares.stamp
+	$(call layout,flow/spares.tcl)
+
+$(PNR)/scan_stitch.stamp: $(PNR)/4_spares.odb flow/scan_stitch.tcl flow/scan_common.tcl $(SYN)/synchronisers.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(PNR)/5_scan_stitch.odb: $(PNR)/scan_stitch.stamp
 	$(call layout,flow/scan_stitch.tcl)
@@ -127,6 +134,7 @@ floorplan: $(PNR)/1_floorplan.odb
 pdn: $(PNR)/2_pdn.odb
 scan_swap: $(PNR)/3_scan.odb
 place: $(PNR)/4_global_place.odb
+spares: $(PNR)/4_spares.odb
 scan_stitch: $(PNR)/5_scan_stitch.odb
 repair: $(PNR)/placed.def
 cts: $(PNR)/7_cts.odb
@@ -144,10 +152,12 @@ check_final: $(PNR)/final.def
 	python3 scripts/check_floorplan --def $(PNR)/final.def --config flow/config.tcl --lef-dir $(PLATFORM_DIR)/lef
 
 # Utilization, aspect ratio, threshold mix, skew and insertion delay of the final layout
-figures: $(PNR)/final.def
-	PNR_DIR=$(PNR) openroad -exit -no_splash -threads $(PNR_THREADS) scripts/final_figures.tcl > $(PNR)/logs/figures.log 2>&1 \
-		|| { tail -20 $(PNR)/logs/figures.log; exit 1; }
-	@sed -n '/^figure/,$$p' $(PNR)/logs/figures.log
+# (another layout's with FIGURES_PNR, read as it stands)
+FIGURES_PNR ?= $(PNR)
+figures: $(if $(filter $(PNR),$(FIGURES_PNR)),$(PNR)/final.def)
+	PNR_DIR=$(FIGURES_PNR) openroad -exit -no_splash -threads $(PNR_THREADS) scripts/final_figures.tcl > $(FIGURES_PNR)/logs/figures.log 2>&1 \
+		|| { tail -20 $(FIGURES_PNR)/logs/figures.log; exit 1; }
+	@sed -n '/^figure/,$$p' $(FIGURES_PNR)/logs/figures.log
 
 # Pictures of the placed and the final design
 image: $(PNR)/placed.def
@@ -163,11 +173,13 @@ congestion_map: $(PNR)/8_global_route.odb
 	python3 scripts/congestion_png.py $(PNR)/reports/congestion_map.csv $(PNR)/congestion.png --scale 3
 
 # Packed-write ECO
-# The base revision stays as it is. The ECO's sources are copies with the patches in eco/ applied,
-# its netlist for sign-off is their synthesis, and its layout is flow/eco.tcl on the base's final
-# database, routed and filled by the base's own route and final stages.
-ECO := $(BUILD)/eco
-ECO_SRC := $(ECO)/src
+# Each grade's base stays as it is. The ECO's sources are copies with the patches in eco/ applied, and
+# its netlist for sign-off is their synthesis with the grade's constraints. Its layout is a metal-only
+# change of the grade's final base database: flow/eco.tcl rewires spares, the changed nets are routed
+# with every other net held as special wiring (flow/eco_route.tcl) and spliced back into the DEF, and
+# flow/eco_final.tcl reads the result back and times it.
+ECO_SRC := $(BUILD)/eco/src
+ECO := $(GRADE_BUILD)/eco
 ECO_SYN := $(ECO)/syn
 ECO_PNR := $(ECO)/pnr
 ECO_PATCHES := eco/packed_write_rtl.patch eco/packed_write_bench.patch
@@ -182,6 +194,12 @@ $(ECO_SRC)/design.json: $(ECO_SRC)/sources.stamp
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@
 
+# The 1 GHz grade's ECO description: the patched sources with clk at 1.000 ns
+$(FAST_ECO_DESIGN): $(ECO_SRC)/design.json scripts/grade_design.py
+	@mkdir -p $(dir $@)
+	python3 scripts/grade_design.py $(ECO_SRC)/design.json --period-ns 1.0 --constraints constraints/fast > $@.new
+	@mv $@.new $@
+
 $(ECO_SYN)/synth.v: $(ECO_SRC)/design.json tools/synth.tcl $(SDC_FILES)
 	@mkdir -p $(ECO_SYN)
 	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' > $(ECO_SYN)/sources.f
@@ -194,18 +212,24 @@ $(ECO_SYN)/synchronisers.tcl: $(ECO_SRC)/design.json scripts/synchronisers.py
 
 $(ECO_PNR)/eco.stamp: $(PNR)/10_final.odb flow/eco.tcl flow/scan_common.tcl $(ECO_SYN)/synchronisers.tcl flow/checks.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
-$(ECO_PNR)/8_global_route.odb: $(ECO_PNR)/eco.stamp
+$(ECO_PNR)/eco_patched.def $(ECO_PNR)/eco_nets.txt &: $(ECO_PNR)/eco.stamp
 	$(call layout_at,flow/eco.tcl,$(ECO_PNR),$(ECO_SYN)/synth.v)
 
-$(ECO_PNR)/route.stamp: $(ECO_PNR)/8_global_route.odb flow/route.tcl flow/checks.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(ECO_PNR)/route.stamp: $(ECO_PNR)/eco_patched.def $(ECO_PNR)/eco_nets.txt scripts/splice_routes.py flow/eco_route.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
-$(ECO_PNR)/9_route.odb: $(ECO_PNR)/route.stamp
-	$(call layout_at,flow/route.tcl,$(ECO_PNR),$(ECO_SYN)/synth.v)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+$(ECO_PNR)/final.def: $(ECO_PNR)/route.stamp
+	python3 scripts/splice_routes.py hold --lef $(TECH_LEF) --nets $(ECO_PNR)/eco_nets.txt \
+		--def $(ECO_PNR)/eco_patched.def -o $(ECO_PNR)/eco_held.def
+	$(call layout_at,flow/eco_route.tcl,$(ECO_PNR),$(ECO_SYN)/synth.v)
+	python3 scripts/splice_routes.py splice --lef $(TECH_LEF) --nets $(ECO_PNR)/eco_nets.txt \
+		--patched $(ECO_PNR)/eco_patched.def --routed $(ECO_PNR)/eco_routed.def -o $@.new
+	mv $@.new $@
 
-$(ECO_PNR)/final.stamp: $(ECO_PNR)/9_route.odb flow/final.tcl flow/checks.tcl scripts/clock_tree_report.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(ECO_PNR)/final.stamp: $(ECO_PNR)/final.def flow/eco_final.tcl flow/checks.tcl scripts/clock_tree_report.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
-$(ECO_PNR)/10_final.odb $(ECO_PNR)/final.def $(ECO_PNR)/final.v &: $(ECO_PNR)/final.stamp
-	$(call layout_at,flow/final.tcl,$(ECO_PNR),$(ECO_SYN)/synth.v)
+$(ECO_PNR)/10_final.odb $(ECO_PNR)/final.v &: $(ECO_PNR)/final.stamp
+	$(call layout_at,flow/eco_final.tcl,$(ECO_PNR),$(ECO_SYN)/synth.v)
 
 $(ECO_PNR)/gds.stamp: $(ECO_PNR)/final.def flow/merge_gds.py FORCE
 	$(stamp)
@@ -215,12 +239,11 @@ $(ECO_PNR)/final.gds: $(ECO_PNR)/gds.stamp
 .PHONY: eco eco_sources eco_synth eco_route
 eco_sources: $(ECO_SRC)/design.json
 eco_synth: $(ECO_SYN)/synth.v
-eco_route: $(ECO_PNR)/8_global_route.odb
-eco: $(ECO_PNR)/final.gds $(ECO_SYN)/synth.v
+eco_route: $(ECO_PNR)/final.def
+eco: $(ECO_PNR)/final.gds $(ECO_PNR)/10_final.odb $(ECO_SYN)/synth.v $(if $(filter fast,$(GRADE)),$(FAST_ECO_DESIGN))
 
 # 1 GHz grade of the base revision: its design description (clk at 1.000 ns, the grade's constraints)
 # and its layout, built by this Makefile with GRADE=fast
-FAST := $(BUILD)/fast
 $(FAST)/design.json: design.json scripts/grade_design.py
 	@mkdir -p $(FAST)
 	python3 scripts/grade_design.py design.json --period-ns 1.0 --constraints constraints/fast > $@.new
@@ -285,50 +308,80 @@ shift_links:
 		grep -E '^(scan flops|worst)' $(LINKS_PNR)/logs/shift_links_$$corner.log; \
 	done
 
-# Sign-off of the three levels from the sources (the base and packed-write revisions at 850 MHz, the
-# base revision's 1 GHz grade), then the project's own checks on every final netlist and layout and the
-# ECO's supply wiring against the base's. The sign-off runs go side by side, each with SIGNOFF_JOBS
-# jobs. Every step runs, and the target fails if any of them failed.
-SIGNOFF_JOBS ?= 5
+# Sign-off of the four levels from the sources (the base and packed-write revisions of both grades),
+# then the project's own checks on every final netlist and layout and each ECO's supply wiring against
+# its base's. The sign-off runs go side by side, each with SIGNOFF_JOBS jobs. Every step runs, and the
+# target fails if any of them failed.
+SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 FAST_PNR := $(FAST)/pnr
-signoff: $(PNR)/final.gds eco check_floorplan check_final figures fast
+BASE_ECO_PNR := $(BUILD)/eco/pnr
+FAST_ECO_PNR := $(FAST)/eco/pnr
+LEVELS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_fast $(DESIGN)_fast_eco
+# the packed-write revision's two flops, which must be clocked behind the write stage's clock gate
+WB_HALF_CLOCKED := --require-clocked spare_wb_half_0 spare_wb_half_1 --same-gate-as 'u_write.write_mask[0]'
+.PHONY: fast_eco layouts own_checks
+fast_eco: $(FAST_ECO_DESIGN)
+	$(MAKE) GRADE=fast eco
+layouts: $(PNR)/final.gds eco fast fast_eco
+signoff: layouts
+	@failed=0; pids=; \
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for level in $(LEVELS); do cat $(BUILD)/signoff_$$level.log; done; \
+	$(MAKE) own_checks || failed=1; \
+	test $$failed -eq 0
+
+own_checks:
 	@failed=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$(DESIGN).log 2>&1 & base=$$!; \
-	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$(DESIGN)_eco.log 2>&1 & eco=$$!; \
-	signoff run signoff/$(DESIGN)_fast.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$(DESIGN)_fast.log 2>&1 & fast=$$!; \
-	wait $$base || failed=1; wait $$eco || failed=1; wait $$fast || failed=1; \
-	cat $(BUILD)/signoff_$(DESIGN).log $(BUILD)/signoff_$(DESIGN)_eco.log $(BUILD)/signoff_$(DESIGN)_fast.log; \
-	python3 scripts/check_supply_wiring $(PNR)/final.def $(ECO_PNR)/final.def || failed=1; \
+	for pnr in $(PNR) $(BASE_ECO_PNR) $(FAST_PNR) $(FAST_ECO_PNR); do \
+		echo "== $$pnr"; \
+		python3 scripts/check_floorplan --def $$pnr/final.def --config flow/config.tcl --lef-dir $(PLATFORM_DIR)/lef || failed=1; \
+		$(MAKE) --no-print-directory figures FIGURES_PNR=$$pnr || failed=1; \
+		tests/run_netsim scan $$pnr/final.v $$pnr/reports/scan_stitch.txt || failed=1; \
+		tests/run_netsim xcheck $$pnr/final.v || failed=1; \
+	done; \
+	python3 scripts/check_supply_wiring $(PNR)/final.def $(BASE_ECO_PNR)/final.def || failed=1; \
+	python3 scripts/check_supply_wiring $(FAST_PNR)/final.def $(FAST_ECO_PNR)/final.def || failed=1; \
 	python3 scripts/check_feed_points $(PNR)/feed_points.toml signoff/$(DESIGN)_850mhz.toml || failed=1; \
-	python3 scripts/check_feed_points $(FAST_PNR)/feed_points.toml signoff/$(DESIGN)_fast.toml || failed=1; \
-	tests/run_netsim scan $(PNR)/final.v $(PNR)/reports/scan_stitch.txt || failed=1; \
-	tests/run_netsim xcheck $(PNR)/final.v || failed=1; \
-	tests/run_netsim scan $(ECO_PNR)/final.v $(ECO_PNR)/reports/scan_stitch.txt || failed=1; \
-	tests/run_netsim xcheck $(ECO_PNR)/final.v || failed=1; \
-	tests/run_netsim scan $(FAST_PNR)/final.v $(FAST_PNR)/reports/scan_stitch.txt || failed=1; \
-	tests/run_netsim xcheck $(FAST_PNR)/final.v || failed=1; \
+	python3 scripts/check_feed_points $(FAST_PNR)/feed_points.toml signoff/$(DESIGN)_1ghz.toml || failed=1; \
 	python3 scripts/check_clocking --def $(PNR)/final.def --label base --tree-built --jobs $(SIGNOFF_JOBS) \
 		--run $(BUILD)/clocking/base || failed=1; \
-	python3 scripts/check_clocking --def $(ECO_PNR)/final.def --label packed-write --tree-built --jobs $(SIGNOFF_JOBS) \
-		--run $(BUILD)/clocking/packed_write || failed=1; \
+	python3 scripts/check_clocking --def $(BASE_ECO_PNR)/final.def --label packed-write --tree-built --jobs $(SIGNOFF_JOBS) \
+		$(WB_HALF_CLOCKED) --run $(BUILD)/clocking/packed_write || failed=1; \
 	python3 scripts/check_clocking --def $(FAST_PNR)/final.def --label 1GHz --tree-built --jobs $(SIGNOFF_JOBS) \
 		--constraints constraints/fast --run $(BUILD)/clocking/fast || failed=1; \
+	python3 scripts/check_clocking --def $(FAST_ECO_PNR)/final.def --label "1GHz packed-write" --tree-built \
+		--jobs $(SIGNOFF_JOBS) --constraints constraints/fast $(WB_HALF_CLOCKED) --run $(BUILD)/clocking/fast_packed_write \
+		|| failed=1; \
+	for pnr in $(PNR) $(FAST_PNR); do \
+		python3 scripts/spare_report.py --def $$pnr/final.def --clusters $$pnr/reports/spares.csv \
+			--lef-dir $(PLATFORM_DIR)/lef > $$pnr/reports/spare_report.txt || failed=1; \
+	done; \
+	for level in eco fast/eco; do \
+		python3 scripts/spare_report.py --def $(BUILD)/$$level/pnr/final.def --clusters $(BUILD)/$$(dirname $$level)/pnr/reports/spares.csv \
+			--lef-dir $(PLATFORM_DIR)/lef > $(BUILD)/$$level/pnr/reports/spare_report.txt || failed=1; \
+	done; \
 	test $$failed -eq 0
 
 # Release: the sign-off above with the release bars (nothing may be open), then the hand-off views of
-# the three levels, each built and checked. From a fresh clone it rebuilds every stage. The figures that
+# the four levels, each built and checked. From a fresh clone it rebuilds every stage. The figures that
 # it compares are recorded beforehand by make signoff SIGNOFF_FLAGS=--record, since sign-off records
 # only in a run of its own.
 .PHONY: release
 release: SIGNOFF_FLAGS = --release
 release: signoff
 	$(MAKE) -j 3 handoff
-	$(MAKE) -j 3 handoff HANDOFF_PNR=$(ECO_PNR) HANDOFF_OUT=$(ECO)/handoff HANDOFF_REVISION=packed_write
+	$(MAKE) -j 3 handoff HANDOFF_PNR=$(BASE_ECO_PNR) HANDOFF_OUT=$(BUILD)/eco/handoff HANDOFF_REVISION=packed_write
 	$(MAKE) -j 3 handoff GRADE=fast
+	$(MAKE) -j 3 handoff GRADE=fast HANDOFF_PNR=$(FAST_ECO_PNR) HANDOFF_OUT=$(FAST)/eco/handoff \
+		HANDOFF_REVISION=fast_packed_write SLOT_DEF=$(BASE_ECO_PNR)/final.def
 	$(MAKE) shift_links
-	$(MAKE) shift_links LINKS_PNR=$(ECO_PNR) LINKS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco
+	$(MAKE) shift_links LINKS_PNR=$(BASE_ECO_PNR) LINKS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco
 	$(MAKE) shift_links GRADE=fast
+	$(MAKE) shift_links GRADE=fast LINKS_PNR=$(FAST_ECO_PNR) LINKS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_fast_eco
 
 # The integration notes' release tables (pin order, macro power) from the base's final layout and its
 # sign-off power run, and the hand-off tables from the three levels' model checks; RELEASE_SOURCE names
@@ -340,7 +393,8 @@ release_tables:
 		--limits signoff/$(DESIGN).limits.toml --source "$(RELEASE_SOURCE)" > doc/release_tables.rst.new
 	mv doc/release_tables.rst.new doc/release_tables.rst
 	python3 scripts/handoff_tables.py --revision "base revision" $(BUILD)/handoff \
-		--revision "packed-write revision" $(ECO)/handoff --revision "1 GHz grade" $(FAST)/handoff \
+		--revision "packed-write revision" $(BUILD)/eco/handoff --revision "1 GHz grade" $(FAST)/handoff \
+		--revision "1 GHz packed-write revision" $(FAST)/eco/handoff \
 		--source "$(RELEASE_SOURCE)" > doc/handoff_tables.rst.new
 	mv doc/handoff_tables.rst.new doc/handoff_tables.rst
 
@@ -457,7 +511,7 @@ $(HANDOFF_RUN)/model_check.log: $(HANDOFF_BLOCK) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 # Every pin of the abstract on the final layout's pin, and the check failing on one moved pin
 # The 1 GHz grade's abstract is also held to the base revision's final layout, pins and supply pins, so
 # that either grade fits the slot.
-SLOT_DEF := $(BUILD)/pnr/final.def
+SLOT_DEF ?= $(BUILD)/pnr/final.def
 $(HANDOFF_RUN)/abstract_pins.log: $(HANDOFF_OUT)/$(DESIGN).lef $(HANDOFF_RUN)/inputs.stamp scripts/check_abstract_pins \
 		tests/cases/abstract_pin_moved.sed $(if $(filter fast,$(GRADE)),$(SLOT_DEF))
 	python3 scripts/check_abstract_pins --lef $(HANDOFF_OUT)/$(DESIGN).lef --def $(HANDOFF_PNR)/final.def > $@.new 2>&1 \
@@ -468,7 +522,7 @@ $(HANDOFF_RUN)/abstract_pins.log: $(HANDOFF_OUT)/$(DESIGN).lef $(HANDOFF_RUN)/in
 		> $(HANDOFF_RUN)/abstract_pins_bad.log 2>&1; then echo "FAIL: the pin check passed a moved pin"; exit 1; fi
 	@grep '^FAIL' $(HANDOFF_RUN)/abstract_pins_bad.log | sed 's/^/bad input, moved pin: /' >> $@.new
 ifeq ($(GRADE),fast)
-	@echo "slot: against the 850 MHz base revision's final layout" >> $@.new
+	@echo "slot: against the 850 MHz layout $(SLOT_DEF)" >> $@.new
 	python3 scripts/check_abstract_pins --lef $(HANDOFF_OUT)/$(DESIGN).lef --def $(SLOT_DEF) --supply >> $@.new 2>&1 \
 		|| { cat $@.new; exit 1; }
 	@if python3 scripts/check_abstract_pins --lef $(HANDOFF_RUN)/moved_pin.lef --def $(SLOT_DEF) --supply \

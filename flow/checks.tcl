@@ -1,23 +1,52 @@
 # Checks that stop the flow: open endpoints, illegal macros, open supplies (unmatched constraints are caught in the logs)
 
-# Before the chains are stitched, the scan inputs of the scan flops are the only open endpoints allowed
+# Before the chains are stitched, the scan inputs of the scan flops are the only open endpoints allowed.
+# A spare flop whose clock pin is on a tie cell is unclocked by design, and only such a one.
 proc check_constraints {stage {open_scan_inputs 0}} {
   with_output_to_variable report { check_setup -verbose }
   set open {}
   set section ""
+  set listed 0
+  set idle_spares 0
   foreach line [split $report \n] {
-    if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> verb section]} {
-      if {![string match "unconstrained endpoint*" $section]} { lappend open $line }
+    if {[regexp {^Warning: There (?:is|are) (\d+) (.*)\.$} $line -> count section]} {
+      if {[string match "unclocked register*" $section]} {
+        set listed $count
+      } elseif {![string match "unconstrained endpoint*" $section]} {
+        lappend open $line
+      }
       continue
     }
     set name [string trim $line]
-    if {$name eq "" || ![string match "unconstrained endpoint*" $section]} continue
+    if {$name eq ""} continue
+    if {[string match "unclocked register*" $section]} {
+      incr listed -1
+      if {[idle_spare_pin $name]} {
+        incr idle_spares
+      } else {
+        lappend open "unclocked register pin $name"
+      }
+      continue
+    }
+    if {![string match "unconstrained endpoint*" $section]} continue
     if {$open_scan_inputs && [string match */SI $name]} continue
     lappend open "unconstrained endpoint $name"
   }
-  stage_log $stage "check_setup: [llength $open] open items"
+  if {$listed != 0} { lappend open "check_setup's unclocked register pins do not match its count" }
+  stage_log $stage "check_setup: [llength $open] open items, $idle_spares spare flops with their clock on a tie"
   foreach line [lrange $open 0 19] { stage_log $stage "  $line" }
   if {[llength $open]} { stage_fail $stage "constraints leave paths open" }
+}
+
+proc idle_spare_pin {pin_name} {
+  global spare_prefix
+  set slash [string last / $pin_name]
+  set inst [[ord::get_db_block] findInst [string range $pin_name 0 $slash-1]]
+  if {$inst eq "NULL" || ![string match "${spare_prefix}*" [$inst getName]]} { return 0 }
+  set iterm [$inst findITerm [string range $pin_name $slash+1 end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+  set driver [[$iterm getNet] getFirstOutput]
+  expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}
 }
 
 proc check_macros {stage master} {

@@ -121,9 +121,33 @@ set power_ceiling_mw {}
 set place_density 0.60
 set slvt_share_limit 0.28
 
+# Spares
+# Clusters of a generic mix on a grid over the standard-cell area, every input on a tie cell of the
+# cluster and every output open. The east clusters beside the wb_* pins carry more delay cells, since
+# a new input register there needs hold delay, and the cluster nearest each column's mask
+# registers carries the qualifiers that a change of the write mask needs, eight OA21 and four inverters.
+set spare_prefix spare_
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_masters {
+  flop SDFHx1_ASAP7_75t_L inv INVx2_ASAP7_75t_L nand NAND2x2_ASAP7_75t_L nor NOR2x1_ASAP7_75t_L
+  oa21 OA21x2_ASAP7_75t_L aoi21 AOI21x1_ASAP7_75t_L oai21 OAI21x1_ASAP7_75t_L buf BUFx6f_ASAP7_75t_L
+  delay HB4xp67_ASAP7_75t_L
+}
+set spare_mix {flop inv nand nor oa21 aoi21 oai21 buf delay delay}
+set spare_east_extra {delay delay}
+set spare_mask_extra {oa21 oa21 oa21 oa21 oa21 oa21 oa21 inv inv inv}
+set spare_mask_clusters 1
+set spare_band_pitch {22.0 16.0}
+set spare_channel_pitch 17.0
+set spare_pin_keepout 4.0
+set spare_cluster_width 2.7
+set spare_tie_fanout 24
+set spare_share_limit 2.0
+
 # Repair
 set max_fanout 24
-set hold_margin 5
+# Hold repair's margin in the layout tool's own timer, which reads up to 3 ps more than sign-off's
+set hold_margin 8
 # Setup repair works to these margins, on the placement with ideal clocks and from the tree on; at
 # 850 MHz every path has slack to spare, so the repair only mends misses
 set setup_margin_placed 0

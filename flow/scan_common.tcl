@@ -63,3 +63,13 @@ proc is_first_sync_stage {inst} {
   global sync_next_stage
   info exists sync_next_stage([register_name $inst])
 }
+
+# A spare flop stays off the chains while its clock pin is on a tie cell
+proc is_idle_spare {inst} {
+  global spare_prefix
+  if {![string match "${spare_prefix}*" [$inst getName]]} { return 0 }
+  set clock_pin [pin_of $inst CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { return 0 }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}
+}

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan_common.tcl]
 set stage scan_stitch
 file delete $build_dir/reports/$stage.txt
-read_db $build_dir/4_global_place.odb
+read_db $build_dir/4_spares.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -23,8 +23,13 @@ proc clock_group {inst} {
 set members_of {}
 set first_stage_of {}
 set scan_names {}
+set idle_spares 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[is_idle_spare $inst]} {
+    incr idle_spares
+    continue
+  }
   set clock [register_clock $inst]
   if {![dict exists $chains_by_clock $clock]} { stage_fail $stage "[$inst getName] has no known clock ($clock)" }
   set name [register_name $inst]
@@ -36,6 +41,7 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict lappend members_of [list $clock [clock_group $inst]] [list $x $y $inst]
 }
+stage_log $stage "spare flops left off the chains: $idle_spares"
 dict for {following first} $first_stage_of {
   if {![dict exists $scan_names $following]} {
     stage_fail $stage "synchroniser stage [$first getName] is scanned but its next stage $following is not"
