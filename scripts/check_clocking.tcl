@@ -17,4 +17,7 @@ read_def $::env(CLOCKING_DEF)
 set ::clock_tree_built $::env(CLOCKING_TREE_BUILT)
 read_sdc $::env(CLOCKING_SDC)
 set misses [report_clock_reach $::env(CLOCKING_LABEL)]
+if {$::env(CLOCKING_REQUIRED) ne ""} {
+  incr misses [report_required $::env(CLOCKING_LABEL) $::env(CLOCKING_REQUIRED) $::env(CLOCKING_REFERENCE)]
+}
 puts "clocking result: [expr {$misses ? "FAIL, $misses misses" : "pass"}]"

@@ -52,9 +52,10 @@ read_sdc $sdc
 if {$side eq "flat"} { read_spef $views/$design.spef }
 report_group_slacks $label
 
-# Constraint coverage: every port and endpoint constrained
+# Constraint coverage: every port and endpoint constrained. Unclocked register pins are the clock
+# coverage's below, which leaves out the spare flops whose clock pin is on a tie.
 with_output_to_variable text {
-  check_setup -verbose -no_input_delay -no_output_delay -no_clock -unconstrained_endpoints -multiple_clock -loops
+  check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -multiple_clock -loops
 }
 set findings [string trim $text]
 puts "setup check: [expr {$findings eq "" ? "clean" : "findings"}]"
