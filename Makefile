@@ -308,6 +308,33 @@ shift_links:
 		grep -E '^(scan flops|worst)' $(LINKS_PNR)/logs/shift_links_$$corner.log; \
 	done
 
+# The packed-write change's paths on a final layout in the sign-off timer with sign-off's extracted
+# parasitics: the write stage's input paths, wb_half into the reserved flops and the mask registers,
+# setup and hold at SS and FF. It reads the layout and the parasitics as they stand and checks nothing.
+PATHS_PNR ?= $(PNR)
+PATHS_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)$(if $(filter fast,$(GRADE)),_fast)
+PATHS_LABEL ?= $(notdir $(PATHS_SIGNOFF))
+.PHONY: change_paths
+change_paths:
+	@for corner in slow fast; do \
+		spef=$(PATHS_SIGNOFF)/parasitics/$$(test $$corner = slow && echo SS || echo FF).spef; \
+		test -s $$spef || { echo "no sign-off parasitics $$spef"; exit 1; }; \
+		PATHS_DEF=$(PATHS_PNR)/final.def PATHS_SPEF=$$spef PATHS_CORNER=$$corner PATHS_LABEL=$(PATHS_LABEL) \
+			openroad -exit -no_splash -threads 2 scripts/change_paths.tcl > $(PATHS_PNR)/logs/change_paths_$$corner.log 2>&1 \
+			|| { tail -20 $(PATHS_PNR)/logs/change_paths_$$corner.log; exit 1; }; \
+		grep '^paths' $(PATHS_PNR)/logs/change_paths_$$corner.log; \
+	done
+
+# Layers that differ between each grade's base and packed-write GDS, top-cell shapes and cell
+# placements layer by layer
+.PHONY: layer_diff
+layer_diff:
+	$(KLAYOUT_PYTHON) scripts/gds_layer_diff.py $(PNR)/final.gds $(BUILD)/eco/pnr/final.gds \
+		--layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt > $(BUILD)/eco/layer_diff.txt
+	$(KLAYOUT_PYTHON) scripts/gds_layer_diff.py $(FAST)/pnr/final.gds $(FAST)/eco/pnr/final.gds \
+		--layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt > $(FAST)/eco/layer_diff.txt
+	@grep -h 'differ' $(BUILD)/eco/layer_diff.txt $(FAST)/eco/layer_diff.txt
+
 # Sign-off of the four levels from the sources (the base and packed-write revisions of both grades),
 # then the project's own checks on every final netlist and layout and each ECO's supply wiring against
 # its base's. The sign-off runs go side by side, each with SIGNOFF_JOBS jobs. Every step runs, and the
@@ -382,6 +409,11 @@ release: signoff
 	$(MAKE) shift_links LINKS_PNR=$(BASE_ECO_PNR) LINKS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco
 	$(MAKE) shift_links GRADE=fast
 	$(MAKE) shift_links GRADE=fast LINKS_PNR=$(FAST_ECO_PNR) LINKS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_fast_eco
+	$(MAKE) change_paths
+	$(MAKE) change_paths PATHS_PNR=$(BASE_ECO_PNR) PATHS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco
+	$(MAKE) change_paths GRADE=fast
+	$(MAKE) change_paths GRADE=fast PATHS_PNR=$(FAST_ECO_PNR) PATHS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_fast_eco
+	$(MAKE) layer_diff
 
 # The integration notes' release tables (pin order, macro power) from the base's final layout and its
 # sign-off power run, and the hand-off tables from the three levels' model checks; RELEASE_SOURCE names

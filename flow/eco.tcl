@@ -1,5 +1,6 @@
-# Packed-write ECO on the routed base database: two wb_half registers and a qualifying gate in front
-# of each half-lane mask register, then repair and an incremental global route
+# Packed-write ECO as a metal-only change of the routed base: spares already in the layout are
+# rewired by query, and no cell is added, moved, removed or resized. The changed nets lose their
+# wires here and are routed again with every other net held (flow/eco_route.tcl).
 
 set timing_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
@@ -10,15 +11,13 @@ file delete $build_dir/reports/$stage.txt
 set base_dir [expr {[info exists ::env(BASE_PNR_DIR)] ? $::env(BASE_PNR_DIR) : "build/pnr"}]
 read_db $base_dir/10_final.odb
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set_dont_use $dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+source $platform_dir/setRC.tcl
 
-# Fill makes way for the new cells and goes back in the final stage
-remove_fillers
+proc um {value} { expr {double($value) / $::dbu} }
 
-# Every net's pins before the change, to find the wires that must go
 proc net_pins {net} {
   set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
   lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]
@@ -27,102 +26,136 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set base_pins([$net getName]) [net_pins $net]
 }
+set base_cells [llength [$block getInsts]]
 
-# The base cells keep their places
-set base_status {}
-foreach inst [$block getInsts] {
-  dict set base_status [$inst getName] [$inst getPlacementStatus]
+proc on_tie {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  set driver [$net getFirstOutput]
+  expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}
 }
 
-# V4 stays off a strip along each macro's pin edges, as in the base route, so that rerouted nets
-# enter the macro pins on M4 from the channel. The route stage takes the strips out again.
-set tech [ord::get_db_tech]
-set keepout [expr {round($pin_via_keepout * $dbu)}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $macro_master} continue
+# A spare is free while every input is on a tie and no output is connected
+proc is_free_spare {inst} {
+  global spare_prefix
+  if {![string match "${spare_prefix}*" [$inst getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal] && ![on_tie $iterm]} { return 0 }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 0 }
+  }
+  return 1
+}
+
+proc centre {inst} {
   set box [$inst getBBox]
-  odb::dbObstruction_create $block [$tech findLayer V4] [$box xMin] [$box yMin] [expr {[$box xMin] + $keepout}] [$box yMax]
-  odb::dbObstruction_create $block [$tech findLayer V4] [expr {[$box xMax] - $keepout}] [$box yMin] [$box xMax] [$box yMax]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-global_route -start_incremental
+proc distance {inst x y} {
+  lassign [centre $inst] cx cy
+  expr {abs($cx - $x) + abs($cy - $y)}
+}
 
-proc new_cell {master_name name x y} {
-  global block db
-  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
-  if {$inst eq "NULL"} { error "cannot create $name" }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
+# Free spares by kind, kept current as they are taken
+set free {}
+foreach inst [$block getInsts] {
+  if {![is_free_spare $inst]} continue
+  set master [[$inst getMaster] getName]
+  dict for {kind spare_master} $spare_masters {
+    if {$spare_master eq $master} { dict lappend free $kind $inst }
+  }
+}
+proc nearest_free {kind x y} {
+  global free
+  if {![dict exists $free $kind] || ![llength [dict get $free $kind]]} { error "no free spare $kind left" }
+  set best [lindex [lsort -command [list apply {{x y a b} {
+    expr {[distance $a $x $y] < [distance $b $x $y] ? -1 : 1}
+  }} $x $y] [dict get $free $kind]] 0]
+  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+  return $best
+}
+# Free spares of a kind within reach of any of the given cells
+proc free_near {kind cells reach} {
+  global free
+  set count 0
+  if {[dict exists $free $kind]} {
+    foreach inst [dict get $free $kind] {
+      foreach cell $cells {
+        lassign [centre $cell] x y
+        if {[distance $inst $x $y] <= $reach} {
+          incr count
+          break
+        }
+      }
+    }
+  }
+  return $count
+}
+
+proc rewire {inst pin net} {
+  set iterm [pin_of $inst $pin]
+  if {$iterm eq "NULL"} { error "no pin $pin on [$inst getName]" }
+  $iterm disconnect
+  if {$net ne "NULL"} { $iterm connect $net }
 }
 
 proc new_net {name} {
-  global block
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create [ord::get_db_block] $name]
   if {$net eq "NULL"} { error "cannot create net $name" }
   return $net
 }
 
-# Half-select registers
-# They sit beside the write-stage register nearest the wb_half pins, take its clock leaf (the write
-# stage's gated clock) and its scan enable, and go into its scan chain just ahead of it. Their names
-# are the synthesized netlist's, with the brackets escaped as in every register name of the
-# database: with bare brackets the parasitics missed their pins.
-set pin_x 0
-set pin_y 0
-foreach bit {0 1} {
-  set bterm [$block findBTerm "wb_half\[$bit\]"]
-  if {$bterm eq "NULL"} { stage_fail $stage "no port wb_half\[$bit\]" }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 4}]
-  set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 4}]
-}
-set anchor NULL
-set nearest 0
-foreach inst [$block getInsts] {
-  if {![string match {u_write.write_*} [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
-  lassign [$inst getLocation] x y
-  set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-  if {$anchor eq "NULL" || $distance < $nearest} {
-    set anchor $inst
-    set nearest $distance
+set taken {}
+proc take {kind x y} {
+  global taken
+  set inst [nearest_free $kind $x $y]
+  lappend taken $inst
+  # Spares and their ties are dont_touch against the base's repairs
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
   }
+  return $inst
 }
-if {$anchor eq "NULL"} { stage_fail $stage "no write-stage register found" }
-stage_log $stage [format "anchor %s, %.1f um from the wb_half pins" [$anchor getName] [expr {$nearest / double($dbu)}]]
-lassign [$anchor getLocation] anchor_x anchor_y
-set leaf [[pin_of $anchor CLK] getNet]
-set scan_enable [[pin_of $anchor SE] getNet]
-set scan_input [[pin_of $anchor SI] getNet]
 
+# Reserved flops
+# They already sit on the write stage's gated clock and in its chain; D leaves its tie here.
 set half_n {}
 set flops {}
 foreach bit {0 1} {
-  set flop [new_cell SDFHx1_ASAP7_75t_L "u_write.write_half\\\[$bit\\\]\$_DFF_P_" $anchor_x $anchor_y]
-  [pin_of $flop CLK] connect $leaf
-  [pin_of $flop SE] connect $scan_enable
-  [pin_of $flop D] connect [[$block findBTerm "wb_half\[$bit\]"] getNet]
-  set output [new_net "u_write.write_half_n_$bit"]
-  [pin_of $flop QN] connect $output
-  lappend half_n $output
+  set flop [$block findInst "${spare_prefix}wb_half_$bit"]
+  if {$flop eq "NULL"} { stage_fail $stage "no reserved flop ${spare_prefix}wb_half_$bit" }
+  if {[on_tie [pin_of $flop CLK]]} { stage_fail $stage "[$flop getName] has its clock on a tie" }
+  if {![on_tie [pin_of $flop D]]} { stage_fail $stage "[$flop getName] is already in use" }
+  [[pin_of $flop D] getNet] setDoNotTouch 0
+  lappend half_n [[pin_of $flop QN] getNet]
   lappend flops $flop
 }
+stage_log $stage "reserved flops on clock net [[[pin_of [lindex $flops 0] CLK] getNet] getName]"
+
+# A spare buffer beside each flop drives its output across the four columns, which the flop's own
+# QN cannot do within the slew limit
+set buffered {}
+foreach bit {0 1} flop $flops inverse $half_n {
+  lassign [centre $flop] x y
+  set buffer [take buf $x $y]
+  rewire $buffer A $inverse
+  set net [new_net "u_write.write_half_n_$bit"]
+  rewire $buffer Y $net
+  lappend buffered $net
+}
+set half_n $buffered
 lassign $half_n low_n high_n
 
-# Scan order: the anchor's old scan input, write_half[0], write_half[1], the anchor. Two more
-# inverting stages leave the chain's polarity as it was.
-[pin_of $anchor SI] disconnect
-[pin_of [lindex $flops 0] SI] connect $scan_input
-[pin_of [lindex $flops 1] SI] connect $low_n
-[pin_of $anchor SI] connect $high_n
-
 # Mask qualifiers, one group a column
-# write_half_n holds the inverse of wb_half. A low half is written unless wb_half is 2'b10, that is
-# when ~half[1] | half[0]; a high half unless it is 2'b01, when ~half[0] | half[1]. Each column
-# makes half[0] and half[1] with its own inverters, and an OA21 ((A1 | A2) & B) qualifies each
-# mask register's D.
-set added 2
-foreach column {0 1 2 3} {
+# The flops hold the inverse of wb_half. A low half is written unless wb_half is 2'b10, that is when
+# ~half[1] | half[0]; a high half unless it is 2'b01, when ~half[0] | half[1]. Each column makes
+# half[0] and half[1] with two spare inverters, and a spare OA21 ((A1 | A2) & B) qualifies each mask
+# register's D.
+set spare_reach 15.0
+set column 0
+while {[set first [$block findInst "u_col$column.u_write.stage2_halves\[0\]\$_DFF_P_"]] ne "NULL"} {
   set registers {}
   set sum_x 0
   set sum_y 0
@@ -130,151 +163,121 @@ foreach column {0 1 2 3} {
     set register [$block findInst "u_col$column.u_write.stage2_halves\[$half\]\$_DFF_P_"]
     if {$register eq "NULL"} { stage_fail $stage "no mask register u_col$column.u_write.stage2_halves\[$half\]" }
     lappend registers $register
-    lassign [$register getLocation] x y
+    lassign [centre $register] x y
     incr sum_x $x
     incr sum_y $y
   }
   set centre_x [expr {$sum_x / 4}]
   set centre_y [expr {$sum_y / 4}]
+  set reach [expr {round($spare_reach * $dbu)}]
+  foreach kind {inv oa21} { set near_before($kind) [free_near $kind $registers $reach] }
 
   set half_true {}
   foreach bit {0 1} inverse $half_n {
-    set inverter [new_cell INVx1_ASAP7_75t_L "eco_col${column}_half$bit" $centre_x $centre_y]
-    [pin_of $inverter A] connect $inverse
+    set inverter [take inv $centre_x $centre_y]
+    rewire $inverter A $inverse
     set net [new_net "u_col$column.u_write.half_$bit"]
-    [pin_of $inverter Y] connect $net
+    rewire $inverter Y $net
     lappend half_true $net
-    incr added
   }
   lassign $half_true low high
 
   foreach half {0 1 2 3} register $registers {
-    lassign [$register getLocation] x y
-    set gate [new_cell OA21x2_ASAP7_75t_L "eco_col${column}_mask$half" $x $y]
+    lassign [centre $register] x y
+    set gate [take oa21 $x $y]
     set lanes [[pin_of $register D] getNet]
-    [pin_of $register D] disconnect
     if {$half % 2 == 0} {
-      [pin_of $gate A1] connect $high_n
-      [pin_of $gate A2] connect $low
+      rewire $gate A1 $high_n
+      rewire $gate A2 $low
     } else {
-      [pin_of $gate A1] connect $low_n
-      [pin_of $gate A2] connect $high
+      rewire $gate A1 $low_n
+      rewire $gate A2 $high
     }
-    [pin_of $gate B] connect $lanes
+    rewire $gate B $lanes
     set qualified [new_net "u_col$column.u_write.stage2_halves_d_$half"]
-    [pin_of $gate Y] connect $qualified
-    [pin_of $register D] connect $qualified
-    incr added
+    rewire $gate Y $qualified
+    rewire $register D $qualified
   }
-}
-stage_log $stage "cells added by the change: $added"
 
-# Constraints only now: the SDC times an input port without loads against the ideal clock
-set ::clock_tree_built 1
-read_sdc $flow_sdc
-use_extraction_estimates
-
-# Only the new cells move
-proc hold_base_cells {} {
-  global block base_status
-  foreach inst [$block getInsts] {
-    if {[dict exists $base_status [$inst getName]]} { $inst setPlacementStatus LOCKED }
-  }
-}
-proc release_base_cells {} {
-  global block base_status
-  foreach inst [$block getInsts] {
-    if {[dict exists $base_status [$inst getName]]} { $inst setPlacementStatus [dict get $base_status [$inst getName]] }
-  }
-}
-hold_base_cells
-detailed_placement
-release_base_cells
-
-# Electrical repair of the new nets, then a route to time them on. The base cells are untouchable
-# through every repair, so that none is resized: a resized cell keeps its centre and so moves.
-foreach inst [$block getInsts] {
-  if {[dict exists $base_status [$inst getName]]} { $inst setDoNotTouch 1 }
-}
-estimate_parasitics -placement
-repair_design
-hold_base_cells
-detailed_placement
-release_base_cells
-
-proc reroute_changed_nets {} {
-  global block base_pins
-  set changed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[info exists base_pins($name)] && $base_pins($name) eq [net_pins $net]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr changed
-  }
-  return $changed
-}
-set changed [reroute_changed_nets]
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
-read_constraints_on_wires global_routing
-stage_log $stage "after the change: [slack_summary], $changed nets to route"
-
-# Timing repair, with a second incremental route for what it adds. The base cells keep their
-# sizes and places, so repair may only add buffers on the paths that miss.
-global_route -start_incremental
-if {[sta::worst_slack -max] < 0} {
-  repair_setup_in_place
-}
-repair_hold_in_place $hold_margin
-hold_base_cells
-detailed_placement
-release_base_cells
-foreach inst [$block getInsts] {
-  if {[dict exists $base_status [$inst getName]]} { $inst setDoNotTouch 0 }
-}
-set changed [reroute_changed_nets]
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
-estimate_parasitics -global_routing
-global_connect
-stage_log $stage "after repair: [slack_summary], $changed nets to route"
-
-# Cells added in all, with the repair's buffers
-set new_cells 0
-foreach inst [$block getInsts] {
-  if {![dict exists $base_status [$inst getName]]} { incr new_cells }
-}
-stage_log $stage "cells added in all: $new_cells"
-
-# Scan chains after the change, traced back from scan_out, in the stitch report's form
-set report [open $build_dir/reports/scan_stitch.txt w]
-foreach chain {0 1 2 3 4 5 6 7} {
-  set net [$block findNet "scan_out\[$chain\]"]
-  set members {}
-  while {[llength $members] < 100000} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
-      set members [linsert $members 0 $inst]
-      set net [[pin_of $inst SI] getNet]
-    } elseif {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
-      set net [[pin_of $inst A] getNet]
-    } else {
-      stage_fail $stage "chain $chain passes through [$inst getName] ($master)"
+  foreach kind {inv oa21} {
+    set left [free_near $kind $registers $reach]
+    set used [expr {$near_before($kind) - $left}]
+    stage_log $stage [format "column %d: %s %d of %d within %.0f um of its mask registers taken, %d left" \
+      $column $kind $used $near_before($kind) $spare_reach $left]
+    if {2 * $used > $near_before($kind)} {
+      stage_fail $stage "column $column takes more than half of the $kind spares near its mask registers"
     }
   }
-  if {![llength $members] || [$net getName] ne "scan_in\[$chain\]"} {
-    stage_fail $stage "chain $chain does not reach scan_in\[$chain\]"
-  }
-  set clock [register_clock [lindex $members 0]]
-  puts $report "chain $chain on $clock: [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+  incr column
 }
-close $report
+if {$column == 0} { stage_fail $stage "no column's mask registers found" }
 
-check_placement -verbose
+# wb_half into the reserved flops, through spare delay cells for hold
+# Each input gets delay cells, nearest the flop first, until the estimated hold slack at the fast
+# corner reaches the flow's margin or eco_max_delay_cells is reached.
+set eco_max_delay_cells 6
+foreach bit {0 1} flop $flops {
+  set port_net [$block findNet "wb_half\[$bit\]"]
+  if {$port_net eq "NULL" || [llength [$port_net getITerms]]} { stage_fail $stage "wb_half\[$bit\] is missing or already in use" }
+  rewire $flop D $port_net
+}
+
+# The constraints again, now that wb_half has loads: an input without them is timed against the
+# ideal clock rather than the registers' mean clock arrival
+read_sdc $flow_sdc
+foreach bit {0 1} flop $flops {
+  set port_net [$block findNet "wb_half\[$bit\]"]
+  set head $flop
+  set head_pin D
+  set count 0
+  estimate_parasitics -placement
+  while {1} {
+    set slack [get_property [get_pins "[$flop getName]/D"] slack_min]
+    stage_log $stage [format "wb_half\[%d\]: %d delay cells, estimated hold %.1f ps at the fast corner" $bit $count $slack]
+    if {$slack >= $hold_margin || $count >= $eco_max_delay_cells} break
+    lassign [centre $head] x y
+    set delay [take delay $x $y]
+    set net [new_net "u_write.wb_half_delay_${bit}_$count"]
+    rewire $head $head_pin $net
+    rewire $delay Y $net
+    rewire $delay A $port_net
+    set head $delay
+    set head_pin A
+    incr count
+    estimate_parasitics -placement
+  }
+}
+
+# Changed nets: their wires go, and they are routed again with everything else held
+set changed {}
+set unloaded {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[info exists base_pins($name)] && $base_pins($name) eq [net_pins $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {[llength [net_pins $net]] < 2} {
+    lappend unloaded $name
+  } else {
+    lappend changed $name
+  }
+}
+set out [open $build_dir/eco_nets.txt w]
+puts $out [join $changed \n]
+close $out
+
+# Every cell is the base's
+if {[llength [$block getInsts]] != $base_cells} { stage_fail $stage "the change added or removed cells" }
+stage_log $stage "spares taken: [llength $taken]"
+foreach inst $taken {
+  lassign [centre $inst] x y
+  stage_log $stage [format "  %s (%s) at %.2f %.2f um" [$inst getName] [[$inst getMaster] getName] [um $x] [um $y]]
+}
+stage_log $stage "nets to route: [llength $changed]; nets left with one pin: [llength $unloaded] ([join $unloaded {, }])"
+
 check_supplies $stage
 check_constraints $stage
-write_db $build_dir/8_global_route.odb
+write_def $build_dir/eco_patched.def
+write_db $build_dir/eco_patched.odb
 stage_log $stage "changed design written"

@@ -10,16 +10,33 @@ synth = "build/eco/syn/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# The ECO starts from the signed-off base layout. Its cells may not move, and the macros, the power
-# grid, the pins and the clock tree stay as they are; the new registers join an existing leaf.
+# The ECO is a metal-only change of the signed-off base layout: the same cells in the same places,
+# fill included, with spares rewired. The macros, the power grid, the pins and the clock tree stay as
+# they are; the two wb_half flops are spares that the base already has on the write stage's leaf.
 [frozen]
 start = "build/pnr/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 # layers that carry only the supplies; the M5 to M7 straps are held by scripts/check_supply_wiring
 layers = ["V7", "M8", "V8", "M9"]
-except = ["u_write.write_half*"]
-reason = "the two wb_half registers are new sinks on the write stage's clock leaf"
 
+# the specification's limit on cells added or moved, and none for a metal-only change
 [[goal]]
 figure = "cells_added"
 max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# the nets that the change rewires (flow/eco.tcl lists them in eco_nets.txt), and no other
+[[goal]]
+figure = "nets_rerouted"
+max = 52

@@ -36,7 +36,7 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# the nets that the change rewires (flow/eco.tcl lists them in changed_nets.txt), and no other
+# the nets that the change rewires (flow/eco.tcl lists them in eco_nets.txt), and no other
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 53

@@ -1,0 +1,5 @@
+# Changed net gated left without its wiring in the routed scratch DEF
+/^    - gated /,/;$/{
+  /^    - gated /s/$/ ;/
+  /^    - gated /!d
+}
