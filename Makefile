@@ -335,6 +335,18 @@ layer_diff:
 		--layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt > $(FAST)/eco/layer_diff.txt
 	@grep -h 'differ' $(BUILD)/eco/layer_diff.txt $(FAST)/eco/layer_diff.txt
 
+# Markers of the kit's DRC deck by rule on the upper layers of both grades' final GDS, over the whole
+# die (sign-off's own DRC runs on windows and does not judge the rules that stock blocks break too)
+MARKER_RULES ?= ^(M7|V7|M8|V8|M9)\.
+MARKER_GDS ?= $(PNR)/final.gds $(FAST)/pnr/final.gds
+.PHONY: markers
+markers:
+	@for gds in $(MARKER_GDS); do \
+		$(KLAYOUT_PYTHON) scripts/count_markers.py $$gds '$(MARKER_RULES)' --work $$(realpath -m $$(dirname $$gds))/markers \
+			> $$(dirname $$gds)/reports/markers.txt || exit 1; \
+		grep -v '^ ' $$(dirname $$gds)/reports/markers.txt | awk 'NR == 1 || $$3 != 0'; \
+	done
+
 # Sign-off of the four levels from the sources (the base and packed-write revisions of both grades),
 # then the project's own checks on every final netlist and layout and each ECO's supply wiring against
 # its base's. The sign-off runs go side by side, each with SIGNOFF_JOBS jobs. Every step runs, and the
