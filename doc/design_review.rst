@@ -251,6 +251,104 @@ headroom, the throughput goal, the 1,000 ps crossing bound against the
 handshake, the synchronisers' resolution time, hold's independence of the
 period, and the limits file's modes on every period and budget entry.
 
+Spare cells and the metal-only packed-write revision
+----------------------------------------------------
+
+The plan's section on spares and the metal-only change, and the locked
+limits of the 1 GHz packed-write revision, were reviewed before any work on
+them by reviewers who had no part in them and got only the requirements,
+the plan, the limits and sign-off's documentation. The plan was fixed as
+listed, and release 1.5 built it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The two ``wb_half`` flops, taken from spare clusters 15 to 30 um from
+       the write stage, join its gated clock leaf with 25 to 45 um of wire
+       and two clock pins (5 to 9 fF). That leaf's clock arrives 2 to 5 ps
+       later at FF, and every sink of it captures a ``wb_*`` input with a
+       minimum input delay of 0, the block's tightest hold ends. No cell can
+       be added to repair them.
+     - high
+     - Two flops are reserved for ``wb_half`` in each base, beside the
+       write-stage register nearest the ``wb_half`` pins, on its gated clock
+       and in its chain from the start, D tied. The ECO rewires only D and
+       the outputs.
+     - FF hold of the write stage's input paths before and after each ECO
+       (``make change_paths``), sign-off's ``frozen`` clock_tree with no
+       exception (runs 42, 45, 46)
+   * - 19
+     - The mix had only inverting three-input gates, which the LVT library
+       has at x1 and below. The mask register has only QN, so each
+       qualifier takes two spares, and at 1 GHz the mask path gets two x1
+       stages.
+     - high
+     - ``OA21x2`` is in the mix, eight within reach of each column's mask
+       registers, with ``NAND2x2`` and ``INVx2``.
+     - the spare table by kind and region, spares used and left near each
+       column, and the 1 GHz mask path's slack before and after the ECO
+       (runs 43, 45)
+   * - 20
+     - The router also moves neighbouring nets and clock trunks, so an ECO
+       route can shift a macro clock branch's lead, and the 1 GHz grade's
+       worst FF hold cannot then be repaired without a new cell. Sign-off's
+       ``clock_tree`` item compares cells, places and sinks, not wires.
+     - medium
+     - The changed nets are routed with every other net held as special
+       wiring and spliced back (``scripts/splice_routes.py``), and the
+       splice fails if any other net's text or shapes differ. Sign-off's
+       ``nets_rerouted`` is held by a goal to the nets that the change
+       rewires.
+     - each ECO's ``frozen`` figures and goals in sign-off,
+       ``tests/run_splice_cases`` (runs 42, 45, 46)
+   * - 21
+     - The cluster grid named the bands, the channels between columns and
+       the east strip, but not the west outer channel, which holds column
+       0's read-address and write-stage registers. At mid-band the nearest
+       spare was 27 to 36 um away.
+     - medium
+     - Clusters sit in all five channels.
+     - distance from each register group to its nearest spare of each kind
+       (``scripts/spare_report.py``, runs 41, 45)
+   * - 22
+     - Spares and a new hold margin change both base flows after the
+       netlist freeze, so the current commit no longer rebuilds the 1.4
+       base that the ECO was defined against, and up to 2% of the cells
+       serve no function in the base.
+     - medium
+     - Release 1.5 is a new freeze of both bases ahead of the ECO, with the
+       RTL unchanged and 1.4 rebuildable from its commit. The plan names
+       spares as the one exception to every cell serving the function.
+     - the release table; release 1.4 rebuilt from 1ebb51c with the same
+       final DEFs (run 41); ``make release`` of release 1.5 (run 46)
+   * - 23
+     - A used spare keeps its ``spare_`` name, so an exemption by prefix
+       alone would hide the two new flops from clock coverage, and a spare
+       flop left with its clock on its tie would pass every layout check.
+     - low
+     - A spare is exempt only while its clock pin is on a tie net, and in
+       each ECO the clock coverage check requires the two flops by name
+       behind the write stage's clock gate.
+     - the bad cases of the floorplan and clock coverage checks in CI (a
+       renamed functional flop, an untied spare off the chains, a used
+       spare with its clock on the tie, a flop behind another gate)
+
+Checked and found sound in that review: the qualifier's decode from
+QN-only flops, capture of ``wb_half`` on the write stage's gated clock,
+scan polarity with two inverting stages, reset and unknown states, half-lane
+forwarding, the spare share, the 300-cell limit, ``wb_half`` setup at 1 GHz
+with hold delay sized for FF, the port budgets at both grades, power and
+drop with the grid frozen and spares only leaking, the arithmetic of raising
+the hold margin from 5 to 8 ps, and the 1 GHz packed-write limits file
+against the grade's.
+
 Layout findings
 ---------------
 

@@ -14,8 +14,12 @@ Views
 into ``build/handoff/`` and checks them, and
 ``make handoff HANDOFF_PNR=build/eco/pnr HANDOFF_OUT=build/eco/handoff HANDOFF_REVISION=packed_write``
 does the same for the packed-write revision. Both revisions have the same
-outline, pins, grid and clock tree. ``make handoff GRADE=fast`` writes the
-1 GHz grade's views into ``build/fast/handoff`` (section "1 GHz grade").
+outline, pins, grid, clock tree and cells; the packed-write revision differs
+in its signal wiring alone (section "Packed-write revisions and spare
+cells"). ``make handoff GRADE=fast`` writes the 1 GHz grade's views into
+``build/fast/handoff``, and its packed-write revision's go to
+``build/fast/eco/handoff`` (section "1 GHz grade"). ``make release`` builds
+and checks all four.
 
 =================================  ================================================================
 View                               Contents and how it is made
@@ -194,28 +198,77 @@ the 850 MHz base revision's final layout, every signal pin on its position
 and layer and every supply pin shape present, and fails on a moved pin.
 
 =================================  =============================================================
-Item                               1 GHz grade (sign-off run 37)
+Item                               1 GHz base revision (run 45)
 =================================  =============================================================
 ``clk``                            1,000 ps in ``func``, 10 ns in ``shift``; ``ring_clk`` 10 ns
 crossing bound                     1,000 ps (``set_max_delay -ignore_clock_latency``)
 ``scan_en`` in shift mode          400 ps after the mean clock arrival at the registers
 port delays                        as at 850 MHz, in ps
-power at the workload (TT)         144.1 mW, of which macros 16 x (Liberty power + 2.35 mW)
-energy per cycle                   144.1 pJ (at most 152 pJ)
-static drop at the worst offset    VDD 1.94%, VSS 1.72%
-SLVT share                         2.8% of cells
-setup at SS, hold at FF            +71.0 ps, +2.7 ps
+power at the workload (TT)         144.3 mW, of which macros 16 x (Liberty power + 2.35 mW)
+energy per cycle                   144.3 pJ (at most 152 pJ)
+static drop at the worst offset    VDD 1.94%, VSS 1.70%
+SLVT share                         3.0% of cells
+setup at SS, hold at FF            +73.7 ps, +7.0 ps
 =================================  =============================================================
 
 The grade has its own power grid: M8 carries narrow straps every 1.12 um,
 and M5 has more straps beside the macro columns. M9, and so the supply pins,
 are those of the 850 MHz grade. The chip's grid must supply the grade's
-higher current (144.1 mW against 123.2 mW).
+higher current (144.3 mW against 123.2 mW).
 
-The packed-write change is not in this grade. It ignores ``wb_half`` and
-writes a whole lane for a 16-bit result, so a chip built on the packed-write
-revision cannot take it in that slot. Only the base revision's slot is
-claimed.
+Since release 1.5 the grade has its packed-write revision,
+``tarweed_rf_fast_eco``, with views from ``make handoff GRADE=fast
+HANDOFF_PNR=build/fast/eco/pnr HANDOFF_OUT=build/fast/eco/handoff
+HANDOFF_REVISION=fast_packed_write SLOT_DEF=build/eco/pnr/final.def``. Its
+abstract is held against the 850 MHz packed-write revision's final layout,
+as the 1 GHz base's is against the 850 MHz base's, so either grade of either
+revision fits its slot.
+
+Packed-write revisions and spare cells
+--------------------------------------
+
+Each base layout carries spare cells (52 clusters, 635 cells with the two
+reserved flops), and each packed-write revision is a metal-only change of
+its own base. Sign-off's ``frozen`` check holds the placement, the clock
+tree and ``base_layers`` (the same cells in the same places, fill too), with
+no cell added, removed, resized or moved. The comparison of each pair of GDS
+files layer by layer (``make layer_diff``, run 46) gives the masks that
+differ:
+
+===========================  =================================================
+Layers                       Base against packed-write, at either grade
+===========================  =================================================
+front end, V0, M1 wires      the same
+M1                           differs only by the landing pads of new V1 vias
+V1 to V6, M2 to M7           differ (the rerouted signal nets)
+V7, M8, V8, M9               the same (power only, also held by ``frozen``)
+===========================  =================================================
+
+So a change between the revisions costs the M1 to M7 and V1 to V6 masks.
+At 850 MHz 52 nets were rerouted, at 1 GHz 53 (sign-off's
+``nets_rerouted``, run 45).
+
+Each packed-write change took 30 spares: two buffers, four delay cells, and
+two inverters and four ``OA21x2`` a column. What is left for a later fix,
+from ``scripts/spare_report.py`` on the packed-write layouts (run 45):
+
+=============  ======  ==============================================================
+Kind           Free    Where
+=============  ======  ==============================================================
+flop           52      one a cluster, clock on its tie, off the chains
+``INVx2``      56      at least two within 15 um of each column's mask registers
+``NAND2x2``    52
+``NOR2x1``     52
+``OA21x2``     64      at least four within 15 um of each column's mask registers
+``AOI21x1``    52
+``OAI21x1``    52
+``BUFx6f``     50      the nearest to column 3 and the write stage 28 to 29 um away
+``HB4xp67``    116     two a cluster, four in the east clusters
+=============  ======  ==============================================================
+
+A later change can wire a spare flop onto a clock leaf, but that adds a sink
+and moves the leaf's arrival, which the two reserved flops avoided for
+``wb_half``.
 
 Clocks and resets
 -----------------
@@ -277,11 +330,12 @@ Chains shift at 100 MHz on both clocks. The scan flip-flops have only an
 inverting output, so a chain inverts when it has an odd number of flops.
 Every flip-flop is on a chain except the four asynchronously cleared stages
 of the two reset synchronisers, which the kit cannot scan (the plan's test
-section lists them). The chain lengths of each revision are in
-``build/pnr/reports/scan_stitch.txt`` and ``build/eco/pnr/reports/scan_stitch.txt``
-after a build; in release 1.1 the ``clk`` chains hold 1,296 to 1,300 flops
-(chain 6 of the packed-write revision 1,300, two more than the base's) and the
-``ring_clk`` chain 100. Each chain keeps the flip-flops of one clock gate
+section lists them), and the 52 spare flip-flops, whose clock pin is on a
+tie. The two reserved spares for ``wb_half`` are on their chain in both
+revisions, so the chains are the same in the base and the packed-write
+revision. The chain lengths are in ``build/pnr/reports/scan_stitch.txt``
+after a build; in release 1.5 the ``clk`` chains hold 1,298 flops each and
+the ``ring_clk`` chain 100, 9,186 in all at either grade. Each chain keeps the flip-flops of one clock gate
 together, so its order follows the clock gates, not the die.
 
 Model check

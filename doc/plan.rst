@@ -421,43 +421,122 @@ reads:
    :header-rows: 1
    :widths: 30, 70
 
+Spare cells
+-----------
+
+Each base layout (``tarweed_rf`` at 850 MHz and ``tarweed_rf_fast`` at 1 GHz)
+carries spare cells, so that a late functional change costs metal masks
+only. They are the one exception to the rule that every cell serves the
+function: the two reserved flops and the qualifier spares serve the
+packed-write revision, and the rest are there for a later metal-only fix.
+
+``flow/spares.tcl`` places them after global placement and before the
+clock tree. It finds the macro columns, the five vertical channels (the two
+outer ones included), the north and south bands and the east strip from the
+database, and lays clusters on a grid over them: one column of clusters
+every 17 um down each channel, and a grid of about 22 x 16 um over each
+band. Channel clusters stay 4 um clear of the macro pin edges, where the
+macro inputs' hold buffers and the channels' overflow go. Band clusters east
+of the last macro column form the east strip beside the ``wb_*`` pins.
+
+==========================  ==============================================
+Cell                        Use
+==========================  ==============================================
+``SDFHx1`` (one a cluster)  a new register, the chains' own kind
+``INVx2``                   polarity, half of a qualifier
+``NAND2x2``, ``NOR2x1``     two-input logic
+``OA21x2``                  ``(A1 | A2) & B``, a qualifier in one cell
+``AOI21x1``, ``OAI21x1``    three-input logic (the LVT library has no x2)
+``BUFx6f``                  a long net across a column
+``HB4xp67`` (two)           hold delay
+``TIELOx1``                 ties every input of the cluster
+==========================  ==============================================
+
+The cluster nearest each column's mask registers holds eight ``OA21x2`` and
+four inverters, and the east clusters (the east strip and the east channel)
+two more delay cells, since a new register on a ``wb_*`` input needs about
+50 ps of hold delay at the fast corner. Every input is on the cluster's tie
+cell and every output is open; the gates, ties and tie nets are
+``dont_touch`` so that no repair resizes or buffers them. The spare flops
+keep their clock pin on the tie and stay off the chains, so they add no
+sink to the tree and no clock power. At 850 MHz there are 52 clusters and
+635 cells, 1.7% of the final cells.
+
+Two more flops, ``spare_wb_half_0`` and ``spare_wb_half_1``, stand beside
+the write-stage register nearest the ``wb_half`` pins, on that register's
+gated clock and scan enable, D tied. The stitch puts them in that
+register's chain, and the tree, hold repair and sign-off of the base all
+include them. Joining a leaf later would add 5 to 9 fF to a leaf whose sinks
+capture ``wb_*`` inputs with a minimum input delay of 0, the block's
+tightest hold ends, and no cell could be added to repair them.
+
+The project's own checks (the scan stitch, the flow's constraint check, the
+floorplan and scan check, clock coverage and the model check) leave a spare
+out only while its clock pin is on a tie net. A used spare keeps its
+``spare_`` name, so the name alone exempts nothing. ``scripts/spare_report.py``
+gives the count by kind and region, what is in use, and the distance from
+each register group to its nearest free spare of each kind.
+
+With the spares, the flow's hold margin went from 5 to 8 ps, because the
+layout tool's timer reads up to 3 ps more hold slack than sign-off's, and
+sign-off must read at least 5 ps at the fast corner on both bases.
+
 Packed-write revision
 ---------------------
 
 The write stage keeps one mask register per half lane in each column (four
 per column, sixteen in all), loaded alike in the base revision and kept
 apart in synthesis. The packed-write revision adds two registers for
-``wb_half`` in the write stage and qualifies each half-lane mask register:
-a low half is written unless ``wb_half`` is ``2'b10``, a high half unless it
-is ``2'b01``.
+``wb_half`` and qualifies each half-lane mask register: a low half is
+written unless ``wb_half`` is ``2'b10``, a high half unless it is ``2'b01``.
+Each grade has its packed-write revision, ``tarweed_rf_eco`` at 850 MHz and
+``tarweed_rf_fast_eco`` at 1 GHz, and each is a metal-only change of its own
+base: the same cells in the same places, fill included, with only wires and
+vias on the signal layers changed.
 
-The base revision's RTL, scripts and database stay as they are. The change
-is made twice, from the same description:
+The change is described twice:
 
 * ``eco/packed_write_rtl.patch`` and ``eco/packed_write_bench.patch`` are
   applied by ``make eco`` to copies of the sources in ``build/eco/src``. The
-  patched RTL is synthesized for the ECO's equivalence check, and the patched
-  bench runs in its sign-off.
-* ``flow/eco.tcl`` makes the same change on the base's final database. It
-  places two scan flip-flops beside the write-stage register nearest the
-  ``wb_half`` pins, on that register's clock leaf (the write stage's gated
-  clock) and just ahead of it in its scan chain, so the chain keeps its
-  polarity. Each column gets two inverters and four ``OA21x2`` gates in front
-  of its mask registers. Fill is taken out, every base cell is locked, the
-  new cells are legalised, and only paths that miss are repaired, by buffers
-  and without moving or shrinking any base cell.
-  An incremental global route follows, and the base's own route and final
-  stages finish the layout.
+  patched RTL is synthesized, with each grade's constraints, for the ECO's
+  equivalence check, and the patched bench runs in its sign-off.
+* ``flow/eco.tcl`` makes the same change on the base's final database by
+  reconnecting spares found by query. The reserved flops take ``wb_half`` on
+  D through spare delay cells, added one at a time, nearest the flop first,
+  until the estimated hold slack at the fast corner reaches the flow's
+  margin. A spare ``BUFx6f`` beside each flop drives its inverted output
+  across the four columns. Each column takes two inverters and four
+  ``OA21x2`` from the spares nearest its mask registers, and the script
+  fails if it would take more than half of the free ones within 15 um of
+  them. It creates no cell and reports the spares that it took and what is
+  left near each column.
 
-The macros, the power grid, the pins and the clock tree are unchanged, and
-the ECO's sign-off configuration checks that with a ``[frozen]`` table
-against the base's final DEF (ports, pins, pin order, outline, placement,
-clock tree, and the wiring of the supply-only layers V7, M8, V8 and M9) and
-a goal of at most 300 added cells. The M5 to M7 straps share their layers
-with signal wires, so ``scripts/check_supply_wiring`` compares the VDD and VSS
-special wiring of the two final DEFs piece by piece; ``make signoff`` runs it,
-and CI shows it failing on a copy with one strap moved
-(``tests/cases/strap_moved.sed``).
+The flops hold the inverse of ``wb_half``. A low half is qualified by
+``~half[1] | half[0]`` and a high half by ``~half[0] | half[1]``, so each
+column makes ``half[0]`` and ``half[1]`` with its two inverters, and one
+``OA21x2`` per mask register ANDs that with the lane's write mask.
+
+The router, left alone on the routed database, also moves neighbouring nets
+and clock trunks. So the changed nets lose their wires in ``flow/eco.tcl``,
+``scripts/splice_routes.py hold`` turns every other net into a special net
+with exactly its own shapes, ``flow/eco_route.tcl`` routes the changed nets
+on the signal layers in a scratch session read from that DEF, and
+``scripts/splice_routes.py splice`` puts their routes back into the patched
+DEF and fails if any other net's text or shapes differ. ``flow/eco_final.tcl``
+reads the result, writes the database and netlist, and times the change's
+own paths on extracted wires.
+
+The ECO's sign-off configuration holds the rest with a ``[frozen]`` table
+against the base's final DEF: ports, pins, pin order, outline, placement,
+clock tree (with no exception, since no sink is added), ``base_layers``
+(the same cells in the same places, fill too), and the wiring of the
+supply-only layers V7, M8, V8 and M9. Goals hold the cells added, removed,
+resized and moved to 0 (the specification allows 300 added or moved) and
+``nets_rerouted`` to the nets that the change rewires. The M5 to M7 straps
+share their layers with signal wires, so ``scripts/check_supply_wiring``
+compares the VDD and VSS special wiring of the two final DEFs piece by
+piece; ``make signoff`` runs it for both grades, and CI shows it failing on
+a copy with one strap moved (``tests/cases/strap_moved.sed``).
 
 1 GHz speed grade
 -----------------
@@ -470,9 +549,11 @@ macro placement, and every pin on its base position and layer, so that the
 chip can place either grade in the same slot. ``make GRADE=fast`` builds it
 in ``build/fast`` from the same scripts, with its mode constraints in
 ``constraints/fast`` (which set the grade and source the 850 MHz mode files)
-and its settings in ``flow/grade_fast.tcl``. The packed-write change is not
-applied to it, so it ignores ``wb_half``, and a chip built on the
-packed-write revision cannot take it in that slot.
+and its settings in ``flow/grade_fast.tcl``. Since release 1.5 it has its
+own packed-write revision, ``tarweed_rf_fast_eco``, built by ``make GRADE=fast
+eco`` as a metal-only change of the grade's base (see "Packed-write
+revision"), so either grade of either revision fits its slot. Release 1.4's
+grade had none and ignored ``wb_half``.
 
 ===========================================  ======================  ======================
 Item                                         850 MHz                 1 GHz

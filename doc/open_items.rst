@@ -1,0 +1,254 @@
+Open items
+==========
+
+Release 1.5 meets every check and locked limit of sign-off at its four
+levels: the base and packed-write revisions of the 850 MHz and the 1 GHz
+grade. What stays open are margins that the block sets itself, costs of the
+spares and the metal-only change, limits of the kit's views and of the
+hand-off models, and places where a check of the project's own stands in for
+one that sign-off does not make. Of these, the 850 MHz grid's drop (VDD
+2.78%) is nearest its limit.
+
+Each item below has one line in the README. Run numbers refer to
+``runs/index.rst`` and the records beside it.
+
+Timing margins
+--------------
+
+Hold margin and its cost
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow repairs hold to 8 ps in the layout tool's own timer, which reads up
+to about 3 ps more than sign-off's (run 19). Sign-off then reads +6.1 ps at
+FF at 850 MHz in both revisions and +7.0 ps in the 1 GHz base (run 45), where
+release 1.4 read +4.7 and +2.7 ps with a 5 ps margin. The margin is the
+block's own. It cost 156 hold buffers at 850 MHz (715 against 559) and 108
+in the 1 GHz grade (794 against 686), counted by ``make hold_report`` on the
+final layouts of release 1.4 rebuilt from its commit and of release 1.5
+(run 41). A chip that times the block flat may read a few picoseconds less
+again.
+
+Hold buffers on input paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 715 hold buffers at 850 MHz, 441 are on paths from input ports (424
+of 559 in release 1.4). The
+port budgets count from a reference register whose clock is taken early,
+with no credit for the part of the tree it shares with the capturing
+register. That costs an input path about 16 ps at FF (run 16).
+
+Delay cells outside the dont-use pattern
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair uses the kit's delay cells ``HB1xp67`` to ``HB4xp67``, and the
+spare clusters hold ``HB4xp67`` as their delay cells, although the
+platform's dont-use pattern (``*xp*``) bars them from the rest of the flow.
+Sign-off's DRC and LVS pass with them.
+
+Scan enable budget, 850 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` has a shift-mode budget of 500 ps, which is the block's own, as
+the specification sets none. It is held below the scan ports' 2.5 ns by the
+1,176 ps crossing bound on its ring-domain paths, which have +203.2 ps at SS
+(+202.6 ps in the packed-write revision, run 45).
+
+Release 1.3 introduced this budget. Until then shift mode held ``scan_en``
+at 1, which left the registers behind clock gates untimed in every timer
+that reads the kit's Liberty (run 28). See the last item on this page for
+the check that now covers them.
+
+Scan enable budget, 1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's ``scan_en`` budget is 400 ps, derived from its 1,000 ps crossing
+bound, where the 850 MHz levels keep 500 ps. It is the block's own, like the
+850 MHz budget. Its worst shift-mode setup is +95.5 ps at SS (run 45; +135.5
+ps in release 1.4, run 37).
+
+Power
+-----
+
+Drop on the 850 MHz grid
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop rose from VDD 2.40% in release 1.0 (run 14) to 2.79% in
+release 1.1 (run 23) and is 2.78% in release 1.5 (run 45), against the 3%
+limit. Its worst
+point is the macro clock branch's buffer east of column 3
+(``macro_clock_buffer_col3_east``). It switches every cycle in the strip
+beside the east edge, about 30 um from the nearest VDD bumps.
+
+Macro views
+~~~~~~~~~~~
+
+The macros' timing and power rest on a typical-only Liberty view, so their
+figures are estimates. The 850 MHz grid is sized with each macro at its
+Liberty power plus the specification's 2.0 mW (about 6.7 mW a macro), and
+the grade's power and drop with 2.35 mW added instead.
+
+Grid check on a layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid check on a layout (``make grid_on_layout``) lays the grade's grid
+on the 850 MHz routed layout, whose signal wires overlap the grade's extra
+M5 straps. The grade's own layout is judged by sign-off's ``ir`` check alone
+(VDD 1.94%, run 45).
+
+Spares and the metal-only change
+--------------------------------
+
+M8 markers of the 1 GHz grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1 GHz grid's M8 straps (0.48 um every 1.12 um, 0.08 um apart) give 231
+M8.S.6 markers and 1 M8.S.8 marker over the whole die in the kit's deck,
+which the 850 MHz grid does not have (``make markers``, run 44). Sign-off
+does not judge them, since stock blocks break these rules too. The deck asks
+1.0 um between M8 shapes with an edge of 1 um or more, so every strap pair
+needs that gap, and at the 2.0 um maximum width a rail covers at most a
+third of M8. Every legal pattern tried read 0.12 to 0.16 points more drop on
+the floorplan and on the layout than the present one, so the markers stand.
+
+Clock skew at 850 MHz
+~~~~~~~~~~~~~~~~~~~~~
+
+Skew between registers at SS rose from 19.2 ps (release 1.4, run 40) to
+24.8 ps (``make figures``, run 45), against the plan's 30 ps. Sign-off's
+own skew figure reads 27.5 ps. The tree reads 13.5 ps at the clock
+tree stage and grows at global route, as in release 1.4 (13.3 to 21.6 ps),
+but more. Setup keeps +194 ps and hold +6.1 ps at FF. The 1 GHz grade rose
+from 16.6 to 19.5 ps.
+
+Spare reach
+~~~~~~~~~~~
+
+The plan asks for spares within about 15 um of every register group. The
+worst register of a group is 16.8 um from its nearest free spare of each
+kind (a collector of column 2, run 41). After each packed-write change the
+nearest free buffer to column 3's mask registers and to the write stage is
+28 to 29 um away, since both spare buffers there were taken.
+
+Scratch route of the changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changed nets are routed in a scratch session in which every other net is
+a special net. Held clock nets lose their non-default spacing there, so the
+router may run a new wire at the default spacing beside a clock trunk.
+Sign-off's routing and DRC checks pass, but nothing enforces the clock
+rule. The scratch route runs in the layout tool, because plain OpenROAD left
+5 violations on the same case (``tools/README.rst``).
+
+Goals of the metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each packed-write configuration holds sign-off's ``nets_rerouted`` to a
+fixed count, the nets that ``flow/eco.tcl`` lists plus the tie net that the
+change leaves with one pin (52 at 850 MHz, 53 at 1 GHz). Any change to the
+ECO must set the count again from its ``eco_nets.txt``.
+
+The change's hold delay is chosen on placement estimates, one spare delay
+cell at a time, and is not chosen again after the route. The extracted
+figures then show the margin (``wb_half`` hold at FF +37.3 ps at 850 MHz,
+run 45).
+
+Scan
+----
+
+Chains that start inside the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each chain follows its clock gates, so chains 1 to 6 start and end inside
+the block, and their ``scan_in`` and ``scan_out`` wires are longer than an
+edge-to-edge chain would need.
+
+Reset synchroniser stages off the chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four asynchronously cleared reset synchroniser stages stay off the scan
+chains, because the kit has no scan flip-flop with an asynchronous clear.
+That leaves 9,186 of the 9,190 flip-flops on the chains (the two reserved
+spare flops among them), with the 52 generic spare flops off the chains.
+
+Function and verification
+-------------------------
+
+Ring after a short core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset shorter than about two ring cycles, the ring can report a
+request as refused although the core carried it out. The specification
+states this, and every ring access is idempotent, so software repeats the
+request.
+
+Surviving control mutant
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+One control mutant survives (19 of 20 caught). It is a collector select that
+no input sequence can expose. ``doc/verification.rst`` explains why.
+
+Four-state run at the 850 MHz period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four-state bench runs every netlist, the 1 GHz grade's included, at the
+850 MHz clock period. It is a zero-delay simulation, so its result does not
+depend on the period.
+
+RTL change after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was changed once after the RTL freeze, to make the reset assertion
+synchronous (commit d528b92). The outline stayed frozen. Release 1.5 changed
+no RTL, only the base scripts, once, for the spares and the hold margin.
+
+Timing models and clock coverage
+--------------------------------
+
+Resets in the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing models carry each reset as a setup arc against its clock, with
+the insertion delay folded in. The block's own reset bound ignores clock
+latency, and applied to the model's pin it reads 73 to 145 ps too much
+slack. The model check therefore lists the reset group instead of bounding
+it (``doc/model_check_listed.csv``). Timed as inputs of their clocks, the
+same arcs agree with the block within 2.1 ps (run 30), and the integration
+notes tell the chip to time the resets that way or leave them false.
+
+Clock pin as a lumped load
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A model sees its clock pin as a lumped capacitance, where the block has the
+pin's wire. With sign-off's driving cell on the clock port, this puts the
+``clk`` port groups about 2 ps off the block at every corner, within the
+3 ps target. With an ideal edge at the pin they agree within 0.1 ps (run
+24's record).
+
+No shift-mode model
+~~~~~~~~~~~~~~~~~~~
+
+The models are written from the functional constraints only, with
+``scan_en`` held low, so they have no ``scan_en`` arc, and the model check
+lists that group in shift mode (``doc/model_check_listed.csv``). Every other
+group agrees with the block in shift mode as well (run 30), but no model of
+the shift mode is written.
+
+Registers without a clock edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's own constrained check does not name a register that no clock edge
+reaches. It reads ``check_setup``, which on a three-cell case (one clock
+gate with its test enable held at 1, clocking one scan flop) names only the
+output and not the register (run 28). Sign-off's session reads an amended
+copy of the kit's Liberty in which the gate's clock arc stays enabled, so it
+timed the gated registers even with release 1.2's shift constraints. A
+timer that reads the kit's Liberty does not, and with release 1.2's shift
+constraints it reached only 506 of the 9,188 registers and left 12,420
+endpoints unconstrained (run 28). Run 30's constrained check passed with no
+``tool:`` row.
+
+``scripts/check_clocking`` stands in for it. It fails on a register, clock
+gate or macro clock pin that no edge reaches and on any unconstrained
+endpoint, in both modes at every corner. It runs in CI, in ``make signoff``
+and in the model check, and CI also shows it failing on shift mode with
+``scan_en`` held at 1.
