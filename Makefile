@@ -349,9 +349,10 @@ markers:
 
 # Sign-off of the four levels from the sources (the base and packed-write revisions of both grades),
 # then the project's own checks on every final netlist and layout and each ECO's supply wiring against
-# its base's. The sign-off runs go side by side, each with SIGNOFF_JOBS jobs. Every step runs, and the
-# target fails if any of them failed.
-SIGNOFF_JOBS ?= 4
+# its base's. The sign-off runs go side by side, each with SIGNOFF_JOBS jobs; with four at 4 jobs and
+# a hand-off build beside them, the machine's 47 GB ran out during routing checks. Every step runs, and
+# the target fails if any of them failed.
+SIGNOFF_JOBS ?= 3
 SIGNOFF_FLAGS ?=
 FAST_PNR := $(FAST)/pnr
 BASE_ECO_PNR := $(BUILD)/eco/pnr

@@ -3,55 +3,75 @@ tarweed_rf,bench_cycles,3869
 tarweed_rf,bench_uniform_ops_per_cycle,1
 tarweed_rf,bench_vector_ops_per_cycle,1
 tarweed_rf,bench_window_cycles,2400
-tarweed_rf,cell_area_um2,6215.41
+tarweed_rf,cell_area_um2,6296.1
 tarweed_rf,core_area_um2,20155
 tarweed_rf,die_area_um2,20775.3
 tarweed_rf,die_aspect_ratio,1.18694
 tarweed_rf,excepted_endpoints,1710
 tarweed_rf,exceptions,9
-tarweed_rf,hold_slack_ns,0.004651
+tarweed_rf,hold_slack_ns,0.006126
 tarweed_rf,max_delays_ns,1.176
 tarweed_rf,period_ns,1.176
-tarweed_rf,power_mw,123.247
-tarweed_rf,setup_slack_ns,0.201931
+tarweed_rf,power_mw,123.21
+tarweed_rf,setup_slack_ns,0.194201
 tarweed_rf,synth_cells,30347
-tarweed_rf,timed_endpoints,52810
-tarweed_rf,wire_length_um,383454
+tarweed_rf,timed_endpoints,52816
+tarweed_rf,wire_length_um,384214
 tarweed_rf_eco,bench_cycles,3869
 tarweed_rf_eco,bench_uniform_ops_per_cycle,1
 tarweed_rf_eco,bench_vector_ops_per_cycle,1
 tarweed_rf_eco,bench_window_cycles,2400
-tarweed_rf_eco,cell_area_um2,6219.55
+tarweed_rf_eco,cell_area_um2,6296.1
 tarweed_rf_eco,core_area_um2,20155
 tarweed_rf_eco,die_area_um2,20775.3
 tarweed_rf_eco,die_aspect_ratio,1.18694
 tarweed_rf_eco,excepted_endpoints,1710
 tarweed_rf_eco,exceptions,9
-tarweed_rf_eco,hold_slack_ns,0.00444
+tarweed_rf_eco,hold_slack_ns,0.006123
 tarweed_rf_eco,max_delays_ns,1.176
 tarweed_rf_eco,period_ns,1.176
-tarweed_rf_eco,power_mw,123.287
-tarweed_rf_eco,setup_slack_ns,0.201987
+tarweed_rf_eco,power_mw,123.245
+tarweed_rf_eco,setup_slack_ns,0.193727
 tarweed_rf_eco,synth_cells,30375
 tarweed_rf_eco,timed_endpoints,52820
-tarweed_rf_eco,wire_length_um,383958
+tarweed_rf_eco,wire_length_um,384744
 tarweed_rf_fast,bench_cycles,4030
 tarweed_rf_fast,bench_uniform_ops_per_cycle,1
 tarweed_rf_fast,bench_vector_ops_per_cycle,1
 tarweed_rf_fast,bench_window_cycles,2400
-tarweed_rf_fast,cell_area_um2,6239.28
+tarweed_rf_fast,cell_area_um2,6325.1
 tarweed_rf_fast,core_area_um2,20155
 tarweed_rf_fast,die_area_um2,20775.3
 tarweed_rf_fast,die_aspect_ratio,1.18694
-tarweed_rf_fast,energy_per_cycle_pj,144.072
+tarweed_rf_fast,energy_per_cycle_pj,144.274
 tarweed_rf_fast,excepted_endpoints,1710
 tarweed_rf_fast,exceptions,9
-tarweed_rf_fast,hold_slack_ns,0.002707
+tarweed_rf_fast,hold_slack_ns,0.007032
 tarweed_rf_fast,max_delays_ns,1
 tarweed_rf_fast,period_ns,1
-tarweed_rf_fast,power_mw,144.072
-tarweed_rf_fast,setup_slack_ns,0.071009
+tarweed_rf_fast,power_mw,144.274
+tarweed_rf_fast,setup_slack_ns,0.073719
 tarweed_rf_fast,synth_cells,30426
-tarweed_rf_fast,timed_endpoints,52810
+tarweed_rf_fast,timed_endpoints,52816
 tarweed_rf_fast,vector_ops_per_ns,1
-tarweed_rf_fast,wire_length_um,386948
+tarweed_rf_fast,wire_length_um,384845
+tarweed_rf_fast_eco,bench_cycles,4030
+tarweed_rf_fast_eco,bench_uniform_ops_per_cycle,1
+tarweed_rf_fast_eco,bench_vector_ops_per_cycle,1
+tarweed_rf_fast_eco,bench_window_cycles,2400
+tarweed_rf_fast_eco,cell_area_um2,6325.1
+tarweed_rf_fast_eco,core_area_um2,20155
+tarweed_rf_fast_eco,die_area_um2,20775.3
+tarweed_rf_fast_eco,die_aspect_ratio,1.18694
+tarweed_rf_fast_eco,energy_per_cycle_pj,144.324
+tarweed_rf_fast_eco,excepted_endpoints,1710
+tarweed_rf_fast_eco,exceptions,9
+tarweed_rf_fast_eco,hold_slack_ns,0.006928
+tarweed_rf_fast_eco,max_delays_ns,1
+tarweed_rf_fast_eco,period_ns,1
+tarweed_rf_fast_eco,power_mw,144.324
+tarweed_rf_fast_eco,setup_slack_ns,0.072979
+tarweed_rf_fast_eco,synth_cells,30546
+tarweed_rf_fast_eco,timed_endpoints,52820
+tarweed_rf_fast_eco,vector_ops_per_ns,1
+tarweed_rf_fast_eco,wire_length_um,385487
