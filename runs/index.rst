@@ -460,3 +460,69 @@ macros. The records beside this file give the cause and the fix.
      - 35,761 (ECO 35,806, 1 GHz 36,319)
      - 6,215 (ECO 6,220, 1 GHz 6,239)
      - ``r39_release_1_4.rst``
+   * - 41
+     - 6a19174
+     - spares in both bases after global placement (52 clusters, 635 cells, 1.74% and 1.72%), hold margin 8 ps; placed group paths against release 1.4 rebuilt from its commit (final DEFs byte for byte)
+     - +194.2 850 MHz, +73.7 1 GHz (sign-off)
+     - 0
+     - +6.1 FF 850 MHz, +7.0 FF 1 GHz
+     - 0
+     - 0
+     - 36,534 (1 GHz 36,865)
+     - 6,296 (1 GHz 6,325)
+     - ``r41_spares_release_1_5.rst``
+   * - 42
+     - c1aa4fc
+     - 850 MHz metal-only ECO: constraints read before ``wb_half`` had loads (5 delay cells a path, setup -16.9 ps), then QN across the columns failing sign-off's slew (575 ps), then SIGNOFF PASS with a spare buffer a flop; 30 spares, 0 cells added or moved, 52 nets rerouted
+     - +193.7
+     - 0
+     - +6.1 FF
+     - 0
+     - 0 (DRC 0)
+     - 36,534
+     - 6,296
+     - ``r41_spares_release_1_5.rst``
+   * - 43
+     - c1aa4fc
+     - 1 GHz base SIGNOFF PASS; 1 GHz ECO stopped on column 2's reach (4 of 7), nearness then measured from each mask register; 30 spares; mask path +750.7 to +660.7 ps at SS (sign-off timer, run 46)
+     - +73.7 base
+     - 0
+     - +7.0 FF base
+     - 0
+     - 0 (DRC 0)
+     - 36,865
+     - 6,325
+     - ``r41_spares_release_1_5.rst``
+   * - 44
+     - b64b111
+     - M8 markers over the whole die: 1 GHz grid M8.S.6 231, M8.S.8 1, 850 MHz grid none; no legal M8 pattern keeps the drop (best +0.12 points), so the grid stays
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r41_spares_release_1_5.rst``
+   * - 45
+     - c1aa4fc
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone, 50 min 39 s: figures of the four levels recorded, SIGNOFF PASS for three, the 1 GHz base's routing check killed for memory; own checks passed on all four; final DEFs byte for byte runs 41 to 43
+     - +194.2, +193.7, +73.7, +73.0
+     - 0
+     - +6.1, +6.1, +7.0, +6.9 FF
+     - 0
+     - 0 (DRC 0)
+     - 36,534 (1 GHz 36,865)
+     - 6,296 (1 GHz 6,325)
+     - ``r41_spares_release_1_5.rst``
+   * - 46
+     - b6d05f7
+     - release 1.5: ``make release`` from a fresh clone, 90 min 52 s, every stage of four levels rebuilt, SIGNOFF PASS with ``--release`` for each, own checks on the four final layouts, hand-off views of all four built and checked; final DEFs byte for byte run 45's
+     - +194.2, +193.7, +73.7, +73.0
+     - 0
+     - +6.1, +6.1, +7.0, +6.9 FF
+     - 0
+     - 0 (DRC 0)
+     - 36,534 (1 GHz 36,865)
+     - 6,296 (1 GHz 6,325)
+     - ``r41_spares_release_1_5.rst``
