@@ -526,3 +526,14 @@ macros. The records beside this file give the cause and the fix.
      - 36,534 (1 GHz 36,865)
      - 6,296 (1 GHz 6,325)
      - ``r41_spares_release_1_5.rst``
+   * - 47
+     - f940046
+     - CI in a fresh clone with an empty home folder: 20 checks, the packed-write levels' lock, design and bench, the splice cases and the spare bad cases new, 12 min 1 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r41_spares_release_1_5.rst``

@@ -622,4 +622,9 @@ ring domain at SS (+203.2, +202.6, +95.5 and +94.3 ps) and hold at FF of
 Run 47: CI
 ----------
 
-RUN47
+Run 47 was ``.ci/run`` in a fresh clone of f940046 with an empty home
+folder: 20 checks passed in 12 min 1 s. The four new ones are the patched
+sources, the lock, design and bench checks of both packed-write levels, and
+the splice cases; the floorplan and clock coverage checks now include the
+spare bad cases.
+
