@@ -57,10 +57,18 @@ proc distance {inst x y} {
   expr {abs($cx - $x) + abs($cy - $y)}
 }
 
-# Free spares by kind, kept current as they are taken
+# Free spares by kind, kept current as they are taken. A spare named in eco_avoid.txt is passed
+# over: the scratch route of an earlier attempt could not reach its pins with every other net held.
+set avoided {}
+if {[file exists $build_dir/eco_avoid.txt]} {
+  set listing [open $build_dir/eco_avoid.txt]
+  set avoided [lsearch -all -inline -not -exact [lmap line [split [read $listing] \n] { string trim $line }] ""]
+  close $listing
+  stage_log $stage "spares passed over after an earlier route: [join $avoided {, }]"
+}
 set free {}
 foreach inst [$block getInsts] {
-  if {![is_free_spare $inst]} continue
+  if {![is_free_spare $inst] || [$inst getName] in $avoided} continue
   set master [[$inst getMaster] getName]
   dict for {kind spare_master} $spare_masters {
     if {$spare_master eq $master} { dict lappend free $kind $inst }
@@ -214,8 +222,11 @@ if {$column == 0} { stage_fail $stage "no column's mask registers found" }
 
 # wb_half into the reserved flops, through spare delay cells for hold
 # Each input gets delay cells, nearest the flop first, until the estimated hold slack at the fast
-# corner reaches the flow's margin or eco_max_delay_cells is reached.
+# corner reaches the flow's margin with 10 ps to spare, or eco_max_delay_cells is reached. The spare
+# covers the estimate's error: on the compact layout one cell was estimated at +10.7 ps and read
+# +3.9 ps once routed and extracted (run 55).
 set eco_max_delay_cells 6
+set eco_hold_spare 10
 foreach bit {0 1} flop $flops {
   set port_net [$block findNet "wb_half\[$bit\]"]
   if {$port_net eq "NULL" || [llength [$port_net getITerms]]} { stage_fail $stage "wb_half\[$bit\] is missing or already in use" }
@@ -234,7 +245,7 @@ foreach bit {0 1} flop $flops {
   while {1} {
     set slack [get_property [get_pins "[$flop getName]/D"] slack_min]
     stage_log $stage [format "wb_half\[%d\]: %d delay cells, estimated hold %.1f ps at the fast corner" $bit $count $slack]
-    if {$slack >= $hold_margin || $count >= $eco_max_delay_cells} break
+    if {$slack >= $hold_margin + $eco_hold_spare || $count >= $eco_max_delay_cells} break
     lassign [centre $head] x y
     set delay [take delay $x $y]
     set net [new_net "u_write.wb_half_delay_${bit}_$count"]

@@ -59,11 +59,138 @@ foreach inst [$block getInsts] {
   lappend strips [odb::dbObstruction_create $block [$tech findLayer V4] [expr {[$box xMax] - $keepout}] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Held clock wiring keeps its non-default spacing. The held DEF carries the clock nets as special
+# wiring without their rule, so each shape that was drawn with the rule (not a TAPER piece) gets an
+# obstruction on its layer, grown by the rule's spacing less the layer's own. The effective width keeps
+# the grown obstruction out of the wide rows of the layer's spacing table.
+set rule_listing $build_dir/eco_held_ndr.txt
+if {![file exists $rule_listing]} {
+  eco_log "FAIL: $rule_listing is missing, so the clock nets' spacing cannot be kept"
+  exit 1
+}
+set listing [open $rule_listing]
+set rule_lines [split [read $listing] \n]
+close $listing
+
+set rule_spacing [dict create]
+set rule_boxes {}
+set rule_shapes 0
+foreach line $rule_lines {
+  set fields [regexp -all -inline {\S+} $line]
+  if {![llength $fields] || [string index [lindex $fields 0] 0] eq "#"} continue
+  switch -- [lindex $fields 0] {
+    spacing {
+      lassign $fields - rule layer spacing
+      dict set rule_spacing $rule $layer $spacing
+    }
+    rect {
+      lassign $fields - rule name layer x1 y1 x2 y2
+      lappend rule_boxes [list $rule $name $layer $x1 $y1 $x2 $y2]
+      incr rule_shapes
+    }
+    via {
+      lassign $fields - rule name via_name x y
+      set via [$block findVia $via_name]
+      if {$via eq "NULL"} { set via [$tech findVia $via_name] }
+      if {$via eq "NULL"} {
+        eco_log "FAIL: $rule_listing names via $via_name, which is neither in the DEF nor in the LEF"
+        exit 1
+      }
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] ne "ROUTING"} continue
+        lappend rule_boxes [list $rule $name [[$box getTechLayer] getName] \
+          [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+      incr rule_shapes
+    }
+    default {
+      eco_log "FAIL: unreadable line in $rule_listing: $line"
+      exit 1
+    }
+  }
+}
+
+set clock_keepouts {}
+set kept_nets [dict create]
+foreach box $rule_boxes {
+  lassign $box rule name layer_name x1 y1 x2 y2
+  if {![dict exists $rule_spacing $rule $layer_name]} continue
+  set layer [$tech findLayer $layer_name]
+  set grow [expr {[dict get $rule_spacing $rule $layer_name] - [$layer getSpacing [$layer getWidth]]}]
+  if {$grow <= 0} continue
+  set obstruction [odb::dbObstruction_create $block $layer \
+    [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+  $obstruction setEffectiveWidth [$layer getWidth]
+  lappend clock_keepouts $obstruction
+  dict set kept_nets $name 1
+}
+eco_log "clock spacing kept around $rule_shapes held shapes of [dict size $kept_nets] nets, by [llength $clock_keepouts] obstructions"
+
 global_route -congestion_report_file $build_dir/reports/eco_congestion.rpt -verbose
-detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
-eco_log "router violations: $violations"
+set drc_report $build_dir/reports/eco_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set all_violations [detailed_route_num_drvs]
+
+# Count only the violations that name a changed net. The others lie among held shapes and the clock
+# obstructions, which overlap their own wires and square off their corners, and no routing can mend them.
+set changed_names [dict create]
+foreach name $changed { dict set changed_names [[$block findNet $name] getName] 1 }
+set listed 0
+set violations 0
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" $line]} { incr listed }
+    if {![regexp {^\s*srcs:(.*)$} $line - sources]} continue
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[string match net:* $source] && [dict exists $changed_names [string range $source 4 end]]} {
+        incr violations
+        break
+      }
+    }
+  }
+  close $report
+}
+
+# Spares whose pins the violations on changed nets touch, for the ECO to pass over in another attempt
+set avoid [open $build_dir/eco_route_avoid.txt w]
+if {$violations && [file exists $drc_report]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set report [open $drc_report]
+  set lines [split [read $report] \n]
+  close $report
+  set names {}
+  set sources {}
+  foreach line $lines {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} continue
+    set margin [expr {round(0.5 * $dbu)}]
+    set box [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+      [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![string match net:* $source] || ![dict exists $changed_names [string range $source 4 end]]} continue
+      foreach iterm [[$block findNet [string range $source 4 end]] getITerms] {
+        set inst [$iterm getInst]
+        if {![string match "${spare_prefix}*" [$inst getName]]} continue
+        set cell [$inst getBBox]
+        if {[$cell xMin] <= [lindex $box 2] && [$cell xMax] >= [lindex $box 0] && [$cell yMin] <= [lindex $box 3] && [$cell yMax] >= [lindex $box 1]} {
+          dict set names [$inst getName] 1
+        }
+      }
+    }
+  }
+  foreach name [dict keys $names] { puts $avoid $name }
+  eco_log "spares at the violations: [join [dict keys $names] {, }]"
+}
+close $avoid
+
+if {$listed != $all_violations} {
+  eco_log "FAIL: the router counts $all_violations violations and [file tail $drc_report] lists $listed"
+  exit 1
+}
+eco_log "router violations: $violations on changed nets, [expr {$all_violations - $violations}] among held shapes only"
 foreach strip $strips { odb::dbObstruction_destroy $strip }
+foreach obstruction $clock_keepouts { odb::dbObstruction_destroy $obstruction }
 
 # Antenna ratios of the new wiring. The kit's LEFs may carry no antenna rules, and the checker then
 # finds nothing, so that case is logged as unchecked rather than as a pass.

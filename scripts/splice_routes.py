@@ -2,10 +2,13 @@
 """Route a few nets of a routed DEF while every other net keeps its metal.
 
 hold writes a DEF for a scratch routing session, in which every net but the changed ones is a
-special net with exactly its old shapes, so the router cannot move it. splice takes the changed
-nets' routing from the routed scratch DEF into the patched DEF and checks that nothing else moved.
+special net with exactly its old shapes, so the router cannot move it. Beside it (NAME_ndr.txt) go
+the held shapes that were drawn with a non-default rule, whose spacing the session keeps. splice
+takes the changed nets' routing from the routed scratch DEF into the patched DEF and checks that
+nothing else moved.
 """
 import argparse
+import os
 import re
 import sys
 from collections import Counter
@@ -24,55 +27,70 @@ def lef_tokens(text):
     return [word for word in re.findall(r'"[^"]*"|#[^\n]*|;|[^\s;]+', text) if not word.startswith('#')]
 
 
+def lef_statements(words):
+    statements = [[]]
+    for word in words:
+        if word == ';':
+            statements.append([])
+        else:
+            statements[-1].append(word)
+    return [statement for statement in statements if statement]
+
+
+def lef_blocks(path, error):
+    """LAYER and VIA blocks of a LEF file as (kind, name, statements), each statement a list of words"""
+    with open(path) as lef:
+        words = lef_tokens(lef.read())
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word in ('LAYER', 'VIA', 'VIARULE', 'MACRO', 'SITE', 'NONDEFAULTRULE'):
+            name = words[index + 1]
+            end = index + 2
+            while end + 1 < len(words) and not (words[end] == 'END' and words[end + 1] == name):
+                end += 1
+            if end + 1 >= len(words):
+                raise error(f'{path}: {word} {name} has no END')
+            if word in ('LAYER', 'VIA'):
+                body = words[index + 2:end]
+                if word == 'VIA' and body and body[0].upper() == 'DEFAULT':
+                    body = body[1:]
+                yield word, name, lef_statements(body)
+            index = end + 2
+        elif word in ('UNITS', 'PROPERTYDEFINITIONS', 'SPACING', 'BEGINEXT'):
+            closing = 'ENDEXT' if word == 'BEGINEXT' else word
+            index += 1
+            while index < len(words) and not (words[index] == 'END' and words[index + 1] == closing) \
+                    and words[index] != closing:
+                index += 1
+            if index >= len(words):
+                raise error(f'{path}: {word} has no end')
+            index += 1 if words[index] == closing else 2
+        elif word == 'END' and index + 1 < len(words) and words[index + 1] == 'LIBRARY':
+            break
+        else:
+            while index < len(words) and words[index] != ';':
+                index += 1
+            index += 1
+
+
 def read_lef(paths):
     widths = {}
     via_layers = {}
     for path in paths:
-        with open(path) as lef:
-            words = lef_tokens(lef.read())
-        index = 0
-        while index < len(words):
-            word = words[index]
-            if word in ('LAYER', 'VIA'):
-                name = words[index + 1]
-                end = index + 2
-                while not (words[end] == 'END' and words[end + 1] == name):
-                    end += 1
-                body = words[index + 2:end]
-                if word == 'VIA' and body and body[0].upper() == 'DEFAULT':
-                    body = body[1:]
-                statements = ' '.join(body).split(';')
-                statements = [statement.split() for statement in statements if statement.strip()]
-                if word == 'LAYER':
-                    kind = [s[1] for s in statements if s[0] == 'TYPE']
-                    if kind and kind[0] == 'ROUTING':
-                        if any(s[0] == 'WIREEXTENSION' for s in statements):
-                            raise Unhandled(f'LEF layer {name} has a WIREEXTENSION')
-                        width = [s[1] for s in statements if s[0] == 'WIDTH' and len(s) == 2]
-                        if len(width) != 1:
-                            raise Unhandled(f'LEF layer {name} has no single default WIDTH')
-                        widths[name] = float(width[0])
-                else:
-                    via_layers[name] = [s[1] for s in statements if s[0] == 'LAYER']
-                    via_layers[name] += [layer for s in statements if s[0] == 'LAYERS' for layer in s[1:]]
-                index = end + 2
-            elif word in ('MACRO', 'VIARULE', 'NONDEFAULTRULE', 'SITE'):
-                name = words[index + 1]
-                index += 2
-                while not (words[index] == 'END' and words[index + 1] == name):
-                    index += 1
-                index += 2
-            elif word in ('UNITS', 'PROPERTYDEFINITIONS', 'SPACING', 'BEGINEXT'):
-                index += 1
-                while not (words[index] == 'END' and words[index + 1] == word):
-                    index += 1
-                index += 2
-            elif word == 'END' and index + 1 < len(words) and words[index + 1] == 'LIBRARY':
-                break
+        for kind, name, statements in lef_blocks(path, Unhandled):
+            if kind == 'LAYER':
+                types = [s[1] for s in statements if s[0] == 'TYPE']
+                if types and types[0] == 'ROUTING':
+                    if any(s[0] == 'WIREEXTENSION' for s in statements):
+                        raise Unhandled(f'LEF layer {name} has a WIREEXTENSION')
+                    width = [s[1] for s in statements if s[0] == 'WIDTH' and len(s) == 2]
+                    if len(width) != 1:
+                        raise Unhandled(f'LEF layer {name} has no single default WIDTH')
+                    widths[name] = float(width[0])
             else:
-                while index < len(words) and words[index] != ';':
-                    index += 1
-                index += 1
+                via_layers[name] = [s[1] for s in statements if s[0] == 'LAYER']
+                via_layers[name] += [layer for s in statements if s[0] == 'LAYERS' for layer in s[1:]]
     return widths, via_layers
 
 
@@ -166,6 +184,7 @@ def def_vias(design, via_layers, routing_layers):
 
 def def_rules(design):
     rules = {}
+    spacings = {}
     for name, start, end, words in design.statements('NONDEFAULTRULES'):
         _, groups = clauses(words[2:-1])
         layers = {}
@@ -176,8 +195,10 @@ def def_rules(design):
             if set(values) - {'WIDTH', 'SPACING', 'WIREEXT'}:
                 raise Unhandled(f'non-default rule {name} layer {group[1]}: {" ".join(group)}')
             layers[group[1]] = (int(values['WIDTH']), int(values['WIREEXT']) if 'WIREEXT' in values else None)
+            if 'SPACING' in values:
+                spacings[name, group[1]] = int(values['SPACING'])
         rules[name] = layers
-    return rules
+    return rules, spacings
 
 
 class Tech:
@@ -190,7 +211,7 @@ class Tech:
                 raise Unhandled(f'layer {layer} width {microns} is not a whole number of DEF units')
             self.widths[layer] = round(dbu)
         self.vias = def_vias(design, via_layers, self.widths)
-        self.rules = def_rules(design)
+        self.rules, self.spacings = def_rules(design)
 
     def via_other_layer(self, via, layer):
         layers = self.vias.get(via)
@@ -231,8 +252,9 @@ def extended_path(layer, width, start, end, default_extension):
     return ('path', layer, width, x1, y1 - extension1, x2, y2 + extension2)
 
 
-def regular_shapes(words, tech, rule):
-    """Shapes of one regular routing clause (the words after ROUTED, FIXED or COVER)"""
+def regular_shapes(words, tech, rule, rules=None):
+    """Shapes of one regular routing clause (the words after ROUTED, FIXED or COVER). Where rules is
+    a list, the rule each shape was drawn with (None for the default) is appended to it."""
     shapes = []
     index = 0
     while index < len(words):
@@ -258,6 +280,7 @@ def regular_shapes(words, tech, rule):
                 width, wire_extension = tech.rules[named][layer]
             if width % 2 and wire_extension is None:
                 raise Unhandled(f'{layer} width {width} is odd, so half of it is no whole DEF unit')
+            count = len(shapes)
             if word == '(':
                 here, index = point(words, index, last)
                 if last is not None:
@@ -281,6 +304,8 @@ def regular_shapes(words, tech, rule):
                 index += 1
             else:
                 raise Unhandled(f'routing word {word} on {layer}')
+            if rules is not None:
+                rules += [named] * (len(shapes) - count)
         index += 1
     return shapes
 
@@ -374,11 +399,11 @@ class Net:
             else:
                 raise Unhandled(f'net {self.name}: clause + {" ".join(group[:3])}')
 
-    def shapes(self, tech):
+    def shapes(self, tech, rules=None):
         shapes = []
         for group in self.routing:
             try:
-                shapes += regular_shapes(group[1:], tech, self.rule)
+                shapes += regular_shapes(group[1:], tech, self.rule, rules)
             except (Unhandled, ValueError, IndexError) as problem:
                 raise Unhandled(f'net {self.name}: {problem}')
         return shapes
@@ -429,6 +454,19 @@ def read_names(path):
 
 # hold
 
+def rule_shape_text(name, rule, shape):
+    if shape[0] == 'via':
+        return f'via {rule} {name} {shape[1]} {shape[2]} {shape[3]}'
+    if shape[0] == 'rect':
+        _, layer, x1, y1, x2, y2 = shape
+        return f'rect {rule} {name} {layer} {min(x1, x2)} {min(y1, y2)} {max(x1, x2)} {max(y1, y2)}'
+    _, layer, width, x1, y1, x2, y2 = shape
+    low, high = width // 2, width - width // 2
+    if y1 == y2:
+        return f'rect {rule} {name} {layer} {x1} {y1 - low} {x2} {y2 + high}'
+    return f'rect {rule} {name} {layer} {x1 - low} {y1} {x2 + high} {y2}'
+
+
 def special_text(net, shapes, style):
     lines = [f'    - {net.name} ' + ' '.join(' '.join(connection) for connection in net.connections)]
     lines[0] = lines[0].rstrip()
@@ -464,6 +502,8 @@ def hold(arguments):
 
     held = []
     kept = []
+    spaced = []
+    spaced_nets = 0
     for name, start, end, words in statements:
         net = Net(words)
         if name in changed:
@@ -471,9 +511,13 @@ def hold(arguments):
             continue
         if len({group[0] for group in net.routing}) > 1:
             raise Unhandled(f'net {name} mixes {" and ".join(group[0] for group in net.routing)} wiring')
-        shapes = net.shapes(tech)
+        rules = []
+        shapes = net.shapes(tech, rules)
         style = net.routing[0][0] if net.routing else 'ROUTED'
         held.append(special_text(net, shapes, style))
+        lines = [rule_shape_text(name, rule, shape) for shape, rule in zip(shapes, rules) if rule is not None]
+        spaced += lines
+        spaced_nets += bool(lines)
 
     special = design.section('SPECIALNETS')
     nets_head, nets_start, nets_stop = design.section('NETS')
@@ -501,9 +545,19 @@ def hold(arguments):
             text += ' + ' + ' '.join(option)
         out.append(text + ' ;\n')
     out.append(design.text[nets_stop:])
+
+    # Held wiring loses its non-default rule, so the scratch session rebuilds the rule's spacing from
+    # this list. It is written ahead of the held DEF, which then never stands beside an older list.
+    rule_shapes = os.path.splitext(arguments.output)[0] + '_ndr.txt'
+    with open(rule_shapes, 'w') as listing:
+        listing.write('# held wiring drawn with a non-default rule, in DEF units\n')
+        for (rule, layer), spacing in sorted(tech.spacings.items()):
+            listing.write(f'spacing {rule} {layer} {spacing}\n')
+        listing.writelines(line + '\n' for line in spaced)
     with open(arguments.output, 'w') as result:
         result.write(''.join(out))
     print(f'held {len(held)} nets as special nets, left {len(kept)} to route, in {arguments.output}')
+    print(f'{len(spaced)} shapes of {spaced_nets} held nets keep a non-default rule, in {rule_shapes}')
     return 0
 
 
@@ -659,7 +713,7 @@ def main():
     hold_parser.add_argument('--lef', action='append', required=True, help='technology LEF (repeat for more)')
     hold_parser.add_argument('--nets', required=True, help='changed nets, one a line')
     hold_parser.add_argument('--def', dest='design', required=True, help='patched DEF')
-    hold_parser.add_argument('-o', '--output', required=True)
+    hold_parser.add_argument('-o', '--output', required=True, help='held DEF; the rule list goes beside it')
     splice_parser = commands.add_parser('splice', help='take the changed nets\' routes into the patched DEF')
     splice_parser.add_argument('--lef', action='append', required=True, help='technology LEF (repeat for more)')
     splice_parser.add_argument('--nets', required=True, help='changed nets, one a line')
