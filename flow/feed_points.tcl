@@ -94,26 +94,66 @@ proc drop_at {net volts offset_x offset_y vsrc_prefix} {
   return [expr {100.0 * $drop / $volts}]
 }
 
-# Worst offset of a rail: a coarse grid of offsets, then a fine grid around the worst. Each figure
-# goes to the channel sweep, and the result is {percent offset_x offset_y}.
+# Offsets just inside the edges of the window of fewest bumps, a list {x_low x_high y_low y_high}.
+# A die of width W has one bump column more while the offset is at most W modulo the pitch, so the
+# window runs from just above that remainder to just below the pitch, and the same holds in y. The
+# drop is worst at the window's edges, where a column or row has just left the die and the far edge
+# is up to a pitch from its nearest bump. Offsets are taken on a 0.1 um grid.
+proc window_edges {die_width die_height} {
+  global bump_pitch
+  set edges {}
+  foreach size [list $die_width $die_height] {
+    set remainder [expr {fmod($size, $bump_pitch)}]
+    lappend edges [expr {(floor($remainder * 10.0 + 1e-6) + 1) / 10.0}] [expr {$bump_pitch - 0.1}]
+  }
+  return $edges
+}
+
+# Worst offset of a rail: a coarse grid of offsets and the offsets just inside each edge of the window
+# of fewest bumps in both directions, then a fine grid around the worst of each of the two. A single
+# refinement around the worst of all missed a worse interior point near the window's corner on the
+# compact die. Each figure goes to the sweep report with its step, and the result is
+# {percent offset_x offset_y}.
 proc worst_bump_offset {net volts vsrc_prefix sweep} {
   global bump_pitch
+  lassign [die_size] die_width die_height
+  lassign [window_edges $die_width $die_height] x_low x_high y_low y_high
+  set coarse_xs [lmap i {0 1 2 3 4 5 6 7 8 9} { expr {$i * 0.1 * $bump_pitch} }]
+  set coarse_ys [lmap i {0 1 2 3 4} { expr {$i * 0.2 * $bump_pitch} }]
   set worst {-1 0 0}
-  foreach step {coarse fine} {
+  set seen {}
+  foreach step {coarse edge fine} {
+    set points {}
     if {$step eq "coarse"} {
-      set xs [lmap i {0 1 2 3 4 5 6 7 8 9} { expr {$i * 0.1 * $bump_pitch} }]
-      set ys [lmap i {0 1 2 3 4} { expr {$i * 0.2 * $bump_pitch} }]
-    } else {
-      lassign $worst percent centre_x centre_y
-      set xs [lmap i {-4 -3 -2 -1 1 2 3 4} { expr {fmod($centre_x + $i + $bump_pitch, $bump_pitch)} }]
-      set ys [lmap i {-2 -1 0 1 2} { expr {fmod($centre_y + 2.5 * $i + $bump_pitch, $bump_pitch)} }]
-    }
-    foreach offset_x $xs {
-      foreach offset_y $ys {
-        set percent [drop_at $net $volts $offset_x $offset_y $vsrc_prefix]
-        puts $sweep [format "%s %6.2f %6.2f %6.3f" $net $offset_x $offset_y $percent]
-        if {$percent > [lindex $worst 0]} { set worst [list $percent $offset_x $offset_y] }
+      foreach x $coarse_xs { foreach y $coarse_ys { lappend points [list $x $y] } }
+    } elseif {$step eq "edge"} {
+      foreach x [list $x_low $x_high] {
+        foreach y [concat $coarse_ys [list $y_low $y_high]] { lappend points [list $x $y] }
       }
+      foreach y [list $y_low $y_high] {
+        foreach x $coarse_xs { lappend points [list $x $y] }
+      }
+    } else {
+      foreach centre [lsort -unique [list [lrange $step_worst(coarse) 1 2] [lrange $step_worst(edge) 1 2]]] {
+        lassign $centre centre_x centre_y
+        foreach i {-4 -3 -2 -1 0 1 2 3 4} {
+          foreach j {-2 -1 0 1 2} {
+            lappend points [list [expr {fmod($centre_x + $i + $bump_pitch, $bump_pitch)}] \
+              [expr {fmod($centre_y + 2.5 * $j + $bump_pitch, $bump_pitch)}]]
+          }
+        }
+      }
+    }
+    set step_worst($step) {-1 0 0}
+    foreach point $points {
+      lassign $point offset_x offset_y
+      set key [format "%.2f %.2f" $offset_x $offset_y]
+      if {$key in $seen} continue
+      lappend seen $key
+      set percent [drop_at $net $volts $offset_x $offset_y $vsrc_prefix]
+      puts $sweep [format "%s %-6s %6.2f %6.2f %6.3f" $net $step $offset_x $offset_y $percent]
+      if {$percent > [lindex $step_worst($step) 0]} { set step_worst($step) [list $percent $offset_x $offset_y] }
+      if {$percent > [lindex $worst 0]} { set worst [list $percent $offset_x $offset_y] }
     }
   }
   return $worst

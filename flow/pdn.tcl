@@ -37,7 +37,8 @@ foreach tap $taps {
 # Feed points at the worst bump offset
 # The outline is no multiple of the bump pitch, so every copy of the block on the chip sees the bumps
 # at another offset, with 6 to 12 bumps of a rail over it. Each rail is analysed on a coarse grid of
-# offsets, then on a fine grid around the worst, and the worst offset is the one signed off. The
+# offsets and at the offsets just inside each edge of the window where the fewest bumps lie over the
+# die, then on a fine grid around the worst of each, and the worst offset is the one signed off. The
 # rails are swept apart, which covers every offset of VSS against VDD as well.
 source [file join [file dirname [info script]] feed_points.tcl]
 lassign [die_size] die_width die_height

@@ -1,4 +1,4 @@
-include = ["signoff/tarweed_rf.limits.toml", "signoff/tarweed_rf_common.toml", "signoff/tarweed_rf_850mhz.toml"]
+include = ["signoff/tarweed_rf.limits.toml", "signoff/tarweed_rf_common.toml", "signoff/tarweed_rf_850mhz.toml", "signoff/tarweed_rf_grid.toml"]
 design = "design.json"
 
 [vars]

@@ -15,5 +15,5 @@ input_ns = [0.0, 0.4]
 mode = "func"
 # VDD bumps from (11.00, 0.00) um on, every 50 um
 sources.VDD = [["M9", 18.080, 50.000], ["M9", 12.080, 50.000], ["M9", 6.080, 50.000], ["M9", 18.080, 100.000], ["M9", 12.080, 100.000], ["M9", 6.080, 100.000], ["M9", 66.080, 50.000], ["M9", 60.080, 50.000], ["M9", 54.080, 50.000], ["M9", 66.080, 100.000], ["M9", 60.080, 100.000], ["M9", 54.080, 100.000], ["M9", 114.080, 50.000], ["M9", 108.080, 50.000], ["M9", 114.080, 100.000], ["M9", 108.080, 100.000]]
-# VSS bumps from (15.00, 0.00) um on, every 50 um
-sources.VSS = [["M9", 21.080, 50.000], ["M9", 15.080, 50.000], ["M9", 9.080, 50.000], ["M9", 21.080, 100.000], ["M9", 15.080, 100.000], ["M9", 9.080, 100.000], ["M9", 69.080, 50.000], ["M9", 63.080, 50.000], ["M9", 57.080, 50.000], ["M9", 69.080, 100.000], ["M9", 63.080, 100.000], ["M9", 57.080, 100.000], ["M9", 117.080, 50.000], ["M9", 111.080, 50.000], ["M9", 117.080, 100.000], ["M9", 111.080, 100.000]]
+# VSS bumps from (7.10, 35.00) um on, every 50 um
+sources.VSS = [["M9", 15.080, 35.000], ["M9", 9.080, 35.000], ["M9", 3.080, 35.000], ["M9", 15.080, 85.000], ["M9", 9.080, 85.000], ["M9", 3.080, 85.000], ["M9", 63.080, 35.000], ["M9", 57.080, 35.000], ["M9", 51.080, 35.000], ["M9", 63.080, 85.000], ["M9", 57.080, 85.000], ["M9", 51.080, 85.000], ["M9", 111.080, 35.000], ["M9", 105.080, 35.000], ["M9", 111.080, 85.000], ["M9", 105.080, 85.000]]

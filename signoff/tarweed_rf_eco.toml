@@ -1,4 +1,4 @@
-include = ["signoff/tarweed_rf_eco.limits.toml", "signoff/tarweed_rf_common.toml", "signoff/tarweed_rf_850mhz.toml"]
+include = ["signoff/tarweed_rf_eco.limits.toml", "signoff/tarweed_rf_common.toml", "signoff/tarweed_rf_850mhz.toml", "signoff/tarweed_rf_grid.toml"]
 design = "build/eco/src/design.json"
 
 [vars]
