@@ -147,6 +147,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--work", help="folder for the runset, report and log (a temporary one by default)")
     parser.add_argument("--where", action="store_true", help="print every marker, its cell and its shape")
+    parser.add_argument("--forbid", help="regular expression over rule names: fail if any such rule has a marker on the die")
     args = parser.parse_args()
 
     if not os.path.isfile(args.gds):
@@ -200,6 +201,16 @@ def main():
             for cell, values in found:
                 print(f"    {cell} x{placed[cell]} {' '.join(values)}")
     print(f"{'total':16s} {totals[0]:8d} {totals[1]:8d}")
+    if args.forbid:
+        forbidden = re.compile(args.forbid)
+        checked = [name for name in by_rule if forbidden.search(name)]
+        if not checked:
+            fail(f"no rule run matches {args.forbid}")
+        broken = [name for name in checked
+                  if sum(placed[cell] for cell, values in by_rule[name]) > 0]
+        if broken:
+            fail(f"markers of {', '.join(broken)} on the die")
+        print(f"no marker of the {len(checked)} rules matching {args.forbid}")
 
 
 if __name__ == "__main__":
