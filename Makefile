@@ -13,8 +13,10 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SDC_FILES := constraints/tarweed_rf.sdc constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 FLOW_COMMON := flow/config.tcl flow/setup.tcl tools/layout_hooks.tcl
 
-# Speed grade. GRADE=fast builds the 1 GHz grade of the base revision from the same RTL, in build/fast,
-# with the grade's mode constraints and its settings in flow/grade_fast.tcl.
+# Speed grade and outline. GRADE=fast builds the 1 GHz grade of the base revision from the same RTL, in
+# build/fast, with the grade's mode constraints and its settings in flow/grade_fast.tcl. GRADE=compact
+# builds the compact derivative, the 850 MHz netlist in the smaller outline of flow/grade_compact.tcl,
+# in build/compact.
 GRADE ?= base
 FAST := $(BUILD)/fast
 FAST_ECO_DESIGN := $(FAST)/eco/design.json
@@ -26,21 +28,29 @@ SYNTH_SDC := constraints/fast/func.sdc
 SDC_FILES += constraints/fast/func.sdc constraints/fast/shift.sdc constraints/fast/flow.sdc
 FLOW_COMMON += flow/grade_fast.tcl
 export FLOW_GRADE := fast
+LEVEL := $(DESIGN)_fast
+else ifeq ($(GRADE),compact)
+GRADE_BUILD := $(BUILD)/compact
+PNR := $(GRADE_BUILD)/pnr
+FLOW_COMMON += flow/grade_compact.tcl
+export FLOW_GRADE := compact
+LEVEL := $(DESIGN)_compact
 else ifeq ($(GRADE),base)
 GRADE_BUILD := $(BUILD)
+LEVEL := $(DESIGN)
 else
-$(error GRADE is base or fast)
+$(error GRADE is base, fast or compact)
 endif
 
 .PHONY: all hold_report image_final congestion_map synth floorplan pdn scan_swap place spares scan_stitch repair cts global_route route final gds figures signoff check_floorplan check_final image equivalence clean FORCE
 all: $(PNR)/placed.def check_floorplan
 
 # Content stamps. A stamp holds the hashes of a stage's inputs and is rewritten only when they
-# change, so a stage runs again for new content, never for a new date.
+# change, so a stage runs again for new content, never for a new date. The scratch file is named by
+# the shell's process, since parallel chains check the shared synthesis stamps at once.
 define stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 # Synthesis
@@ -144,12 +154,14 @@ final: $(PNR)/final.def
 gds: $(PNR)/final.gds
 
 # Floorplan and scan targets held against the placed design
+# each level is held to its own outline and utilisation, from the common settings and its grade's
+GRADE_CONFIG = --config flow/config.tcl $(if $(filter-out base,$(GRADE)),--config flow/grade_$(GRADE).tcl)
 check_floorplan: $(PNR)/placed.def
-	python3 scripts/check_floorplan --def $(PNR)/placed.def --config flow/config.tcl --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+	python3 scripts/check_floorplan --def $(PNR)/placed.def $(GRADE_CONFIG) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
 # Floorplan and scan targets held against the final layout too
 check_final: $(PNR)/final.def
-	python3 scripts/check_floorplan --def $(PNR)/final.def --config flow/config.tcl --lef-dir $(PLATFORM_DIR)/lef
+	python3 scripts/check_floorplan --def $(PNR)/final.def $(GRADE_CONFIG) --lef-dir $(PLATFORM_DIR)/lef
 
 # Utilization, aspect ratio, threshold mix, skew and insertion delay of the final layout
 # (another layout's with FIGURES_PNR, read as it stands)
@@ -180,7 +192,8 @@ congestion_map: $(PNR)/8_global_route.odb
 # flow/eco_final.tcl reads the result back and times it.
 ECO_SRC := $(BUILD)/eco/src
 ECO := $(GRADE_BUILD)/eco
-ECO_SYN := $(ECO)/syn
+# the compact derivative shares the 850 MHz packed-write netlist
+ECO_SYN := $(if $(filter compact,$(GRADE)),$(BUILD)/eco/syn,$(ECO)/syn)
 ECO_PNR := $(ECO)/pnr
 ECO_PATCHES := eco/packed_write_rtl.patch eco/packed_write_bench.patch
 BENCH_FILES := model/tarweed_rf_model.sv tb/tarweed_rf_tb.sv sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_L.v
@@ -213,17 +226,31 @@ $(ECO_SYN)/synchronisers.tcl: $(ECO_SRC)/design.json scripts/synchronisers.py
 $(ECO_PNR)/eco.stamp: $(PNR)/10_final.odb flow/eco.tcl flow/scan_common.tcl $(ECO_SYN)/synchronisers.tcl flow/checks.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
 $(ECO_PNR)/eco_patched.def $(ECO_PNR)/eco_nets.txt &: $(ECO_PNR)/eco.stamp
+	rm -f $(ECO_PNR)/eco_avoid.txt
 	$(call layout_at,flow/eco.tcl,$(ECO_PNR),$(ECO_SYN)/synth.v)
 
-$(ECO_PNR)/route.stamp: $(ECO_PNR)/eco_patched.def $(ECO_PNR)/eco_nets.txt scripts/splice_routes.py flow/eco_route.tcl $(FLOW_COMMON) FORCE
+$(ECO_PNR)/route.stamp: $(ECO_PNR)/eco_patched.def $(ECO_PNR)/eco_nets.txt scripts/splice_routes.py flow/eco_route.tcl \
+		scripts/check_clock_spacing.py $(FLOW_COMMON) FORCE
 	$(stamp)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+# Where the scratch route leaves violations at a spare's pins, the ECO is made again with that spare
+# passed over, at most twice.
 $(ECO_PNR)/final.def: $(ECO_PNR)/route.stamp
-	python3 scripts/splice_routes.py hold --lef $(TECH_LEF) --nets $(ECO_PNR)/eco_nets.txt \
-		--def $(ECO_PNR)/eco_patched.def -o $(ECO_PNR)/eco_held.def
-	$(call layout_at,flow/eco_route.tcl,$(ECO_PNR),$(ECO_SYN)/synth.v)
+	@for attempt in 1 2 3; do \
+		rm -f $(ECO_PNR)/eco_route_avoid.txt; \
+		python3 scripts/splice_routes.py hold --lef $(TECH_LEF) --nets $(ECO_PNR)/eco_nets.txt \
+			--def $(ECO_PNR)/eco_patched.def -o $(ECO_PNR)/eco_held.def || exit 1; \
+		if $(call layout_at,flow/eco_route.tcl,$(ECO_PNR),$(ECO_SYN)/synth.v); then break; fi; \
+		test $$attempt -lt 3 && test -s $(ECO_PNR)/eco_route_avoid.txt || exit 1; \
+		echo "attempt $$attempt: passing over $$(cat $(ECO_PNR)/eco_route_avoid.txt | tr '\n' ' ')"; \
+		cat $(ECO_PNR)/eco_route_avoid.txt >> $(ECO_PNR)/eco_avoid.txt; \
+		$(call layout_at,flow/eco.tcl,$(ECO_PNR),$(ECO_SYN)/synth.v) || exit 1; \
+	done
 	python3 scripts/splice_routes.py splice --lef $(TECH_LEF) --nets $(ECO_PNR)/eco_nets.txt \
 		--patched $(ECO_PNR)/eco_patched.def --routed $(ECO_PNR)/eco_routed.def -o $@.new
+	python3 scripts/check_clock_spacing.py --def $@.new --lef $(TECH_LEF) --nets $(ECO_PNR)/eco_nets.txt \
+		> $(ECO_PNR)/reports/clock_spacing.txt || { cat $(ECO_PNR)/reports/clock_spacing.txt; exit 1; }
+	@tail -1 $(ECO_PNR)/reports/clock_spacing.txt
 	mv $@.new $@
 
 $(ECO_PNR)/final.stamp: $(ECO_PNR)/final.def flow/eco_final.tcl flow/checks.tcl scripts/clock_tree_report.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
@@ -255,6 +282,14 @@ fast_placed: $(FAST)/design.json
 	$(MAKE) GRADE=fast all
 fast: $(FAST)/design.json
 	$(MAKE) GRADE=fast gds check_final figures
+
+# Compact derivative of the 850 MHz base revision: the same netlist in its own outline, in build/compact
+COMPACT := $(BUILD)/compact
+.PHONY: compact_placed compact
+compact_placed:
+	$(MAKE) GRADE=compact all
+compact:
+	$(MAKE) GRADE=compact gds check_final figures
 
 # Static drop of the grade's grid on the 850 MHz routed layout, with the instance powers of the base
 # revision's sign-off scaled to the grade's clock, at the worst bump offset of each rail. It reads the
@@ -296,7 +331,7 @@ HOLD_PNR ?= $(PNR)
 # setup at SS, hold at SS and FF, and hold on the shift links between gated scan flops. It reads the
 # layout and sign-off's parasitics as they stand and checks nothing.
 LINKS_PNR ?= $(PNR)
-LINKS_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)$(if $(filter fast,$(GRADE)),_fast)
+LINKS_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)
 .PHONY: shift_links
 shift_links:
 	@for corner in slow fast; do \
@@ -312,7 +347,7 @@ shift_links:
 # parasitics: the write stage's input paths, wb_half into the reserved flops and the mask registers,
 # setup and hold at SS and FF. It reads the layout and the parasitics as they stand and checks nothing.
 PATHS_PNR ?= $(PNR)
-PATHS_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)$(if $(filter fast,$(GRADE)),_fast)
+PATHS_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)
 PATHS_LABEL ?= $(notdir $(PATHS_SIGNOFF))
 .PHONY: change_paths
 change_paths:
@@ -333,60 +368,99 @@ layer_diff:
 		--layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt > $(BUILD)/eco/layer_diff.txt
 	$(KLAYOUT_PYTHON) scripts/gds_layer_diff.py $(FAST)/pnr/final.gds $(FAST)/eco/pnr/final.gds \
 		--layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt > $(FAST)/eco/layer_diff.txt
-	@grep -h 'differ' $(BUILD)/eco/layer_diff.txt $(FAST)/eco/layer_diff.txt
+	$(KLAYOUT_PYTHON) scripts/gds_layer_diff.py $(COMPACT)/pnr/final.gds $(COMPACT)/eco/pnr/final.gds \
+		--layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt > $(COMPACT)/eco/layer_diff.txt
+	@grep -h 'differ' $(BUILD)/eco/layer_diff.txt $(FAST)/eco/layer_diff.txt $(COMPACT)/eco/layer_diff.txt
 
-# Markers of the kit's DRC deck by rule on the upper layers of both grades' final GDS, over the whole
-# die (sign-off's own DRC runs on windows and does not judge the rules that stock blocks break too)
+# Markers of the kit's DRC deck by rule on the upper layers of the six final GDS, over the whole die
+# (sign-off's own DRC runs on windows and does not judge the rules that stock blocks break too)
+# The M8 and M9 grids are built to the deck's rules, so the target fails on any M8 or M9 marker.
 MARKER_RULES ?= ^(M7|V7|M8|V8|M9)\.
-MARKER_GDS ?= $(PNR)/final.gds $(FAST)/pnr/final.gds
+MARKER_FORBID ?= ^(M8|M9)\.
+MARKER_GDS ?= $(foreach pnr,$(ALL_PNR),$(pnr)/final.gds)
 .PHONY: markers
 markers:
-	@for gds in $(MARKER_GDS); do \
-		$(KLAYOUT_PYTHON) scripts/count_markers.py $$gds '$(MARKER_RULES)' --work $$(realpath -m $$(dirname $$gds))/markers \
-			> $$(dirname $$gds)/reports/markers.txt || exit 1; \
-		grep -v '^ ' $$(dirname $$gds)/reports/markers.txt | awk 'NR == 1 || $$3 != 0'; \
-	done
+	@failed=0; pids=; \
+	for gds in $(MARKER_GDS); do \
+		$(KLAYOUT_PYTHON) scripts/count_markers.py $$gds '$(MARKER_RULES)' --forbid '$(MARKER_FORBID)' --threads 2 \
+			--work $$(realpath -m $$(dirname $$gds))/markers > $$(dirname $$gds)/reports/markers.txt 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for gds in $(MARKER_GDS); do grep -v '^ ' $$(dirname $$gds)/reports/markers.txt | awk 'NR == 1 || $$3 != 0'; done; \
+	test $$failed -eq 0
 
-# Sign-off of the four levels from the sources (the base and packed-write revisions of both grades),
-# then the project's own checks on every final netlist and layout and each ECO's supply wiring against
-# its base's. The sign-off runs go side by side, each with SIGNOFF_JOBS jobs; with four at 4 jobs and
-# a hand-off build beside them, the machine's 47 GB ran out during routing checks. Every step runs, and
-# the target fails if any of them failed.
-SIGNOFF_JOBS ?= 3
+# Sign-off of the six levels from the sources (the base and packed-write revisions of the two grades
+# and of the compact derivative), then the project's own checks on every final netlist and layout and
+# each ECO's supply wiring against its base's. The sign-off runs go in two waves of three, the bases
+# and then the packed-write revisions, each run with SIGNOFF_JOBS jobs. Run 45 lost a routing check to
+# the kernel with four runs at 4 jobs and a hand-off build beside them on 47 GB; one run at 4 jobs
+# takes up to about 10 GB. Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 FAST_PNR := $(FAST)/pnr
 BASE_ECO_PNR := $(BUILD)/eco/pnr
 FAST_ECO_PNR := $(FAST)/eco/pnr
-LEVELS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_fast $(DESIGN)_fast_eco
+COMPACT_PNR := $(COMPACT)/pnr
+COMPACT_ECO_PNR := $(COMPACT)/eco/pnr
+BASE_LEVELS := $(DESIGN) $(DESIGN)_fast $(DESIGN)_compact
+ECO_LEVELS := $(DESIGN)_eco $(DESIGN)_fast_eco $(DESIGN)_compact_eco
+LEVELS := $(BASE_LEVELS) $(ECO_LEVELS)
+ALL_PNR := $(PNR) $(BASE_ECO_PNR) $(FAST_PNR) $(FAST_ECO_PNR) $(COMPACT_PNR) $(COMPACT_ECO_PNR)
+# each final layout with its grade, for the checks that read the grade's settings
+GRADED_PNR := base:$(PNR) base:$(BASE_ECO_PNR) fast:$(FAST_PNR) fast:$(FAST_ECO_PNR) \
+	compact:$(COMPACT_PNR) compact:$(COMPACT_ECO_PNR)
 # the packed-write revision's two flops, which must be clocked behind the write stage's clock gate
 WB_HALF_CLOCKED := --require-clocked spare_wb_half_0 spare_wb_half_1 --same-gate-as 'u_write.write_mask[0]'
-.PHONY: fast_eco layouts own_checks
+.PHONY: fast_eco compact_eco layouts own_checks
 fast_eco: $(FAST_ECO_DESIGN)
 	$(MAKE) GRADE=fast eco
-layouts: $(PNR)/final.gds eco fast fast_eco
-signoff: layouts
+compact_eco:
+	$(MAKE) GRADE=compact eco
+# The three layout chains (850 MHz, 1 GHz, compact, each base then its packed-write revision) run side
+# by side at LAYOUT_THREADS threads each, after the syntheses that two chains share.
+LAYOUT_THREADS ?= 5
+layouts:
+	$(MAKE) --no-print-directory synth eco_sources eco_synth $(SYN)/synchronisers.tcl $(ECO_SYN)/synchronisers.tcl
 	@failed=0; pids=; \
-	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
+	for chain in "$(PNR)/final.gds eco" "fast fast_eco" "compact compact_eco"; do \
+		$(MAKE) --no-print-directory $$chain PNR_THREADS=$(LAYOUT_THREADS) & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
+	test $$failed -eq 0
+signoff: layouts
+	@failed=0; \
+	for wave in "$(BASE_LEVELS)" "$(ECO_LEVELS)"; do \
+		pids=; \
+		for level in $$wave; do \
+			signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
+		done; \
+		for pid in $$pids; do wait $$pid || failed=1; done; \
+	done; \
 	for level in $(LEVELS); do cat $(BUILD)/signoff_$$level.log; done; \
 	$(MAKE) own_checks || failed=1; \
 	test $$failed -eq 0
 
 own_checks:
 	@failed=0; \
-	for pnr in $(PNR) $(BASE_ECO_PNR) $(FAST_PNR) $(FAST_ECO_PNR); do \
+	for graded in $(GRADED_PNR); do \
+		grade=$${graded%%:*}; pnr=$${graded#*:}; \
 		echo "== $$pnr"; \
-		python3 scripts/check_floorplan --def $$pnr/final.def --config flow/config.tcl --lef-dir $(PLATFORM_DIR)/lef || failed=1; \
+		python3 scripts/check_floorplan --def $$pnr/final.def --config flow/config.tcl \
+			$$(test $$grade = base || echo --config flow/grade_$$grade.tcl) --lef-dir $(PLATFORM_DIR)/lef || failed=1; \
 		$(MAKE) --no-print-directory figures FIGURES_PNR=$$pnr || failed=1; \
 		tests/run_netsim scan $$pnr/final.v $$pnr/reports/scan_stitch.txt || failed=1; \
 		tests/run_netsim xcheck $$pnr/final.v || failed=1; \
 	done; \
 	python3 scripts/check_supply_wiring $(PNR)/final.def $(BASE_ECO_PNR)/final.def || failed=1; \
 	python3 scripts/check_supply_wiring $(FAST_PNR)/final.def $(FAST_ECO_PNR)/final.def || failed=1; \
-	python3 scripts/check_feed_points $(PNR)/feed_points.toml signoff/$(DESIGN)_850mhz.toml || failed=1; \
+	python3 scripts/check_supply_wiring $(COMPACT_PNR)/final.def $(COMPACT_ECO_PNR)/final.def || failed=1; \
+	python3 scripts/check_feed_points $(PNR)/feed_points.toml signoff/$(DESIGN)_grid.toml || failed=1; \
 	python3 scripts/check_feed_points $(FAST_PNR)/feed_points.toml signoff/$(DESIGN)_1ghz.toml || failed=1; \
+	python3 scripts/check_feed_points $(COMPACT_PNR)/feed_points.toml signoff/$(DESIGN)_compact_grid.toml || failed=1; \
+	for pnr in $(BASE_ECO_PNR) $(FAST_ECO_PNR) $(COMPACT_ECO_PNR); do \
+		spacing=$$(python3 scripts/check_clock_spacing.py --def $$pnr/final.def --lef $(TECH_LEF) --nets $$pnr/eco_nets.txt) \
+			|| failed=1; echo "$$pnr: $$(echo "$$spacing" | tail -1)"; \
+	done; \
 	python3 scripts/check_clocking --def $(PNR)/final.def --label base --tree-built --jobs $(SIGNOFF_JOBS) \
 		--run $(BUILD)/clocking/base || failed=1; \
 	python3 scripts/check_clocking --def $(BASE_ECO_PNR)/final.def --label packed-write --tree-built --jobs $(SIGNOFF_JOBS) \
@@ -396,40 +470,67 @@ own_checks:
 	python3 scripts/check_clocking --def $(FAST_ECO_PNR)/final.def --label "1GHz packed-write" --tree-built \
 		--jobs $(SIGNOFF_JOBS) --constraints constraints/fast $(WB_HALF_CLOCKED) --run $(BUILD)/clocking/fast_packed_write \
 		|| failed=1; \
-	for pnr in $(PNR) $(FAST_PNR); do \
+	python3 scripts/check_clocking --def $(COMPACT_PNR)/final.def --label compact --tree-built --jobs $(SIGNOFF_JOBS) \
+		--run $(BUILD)/clocking/compact || failed=1; \
+	python3 scripts/check_clocking --def $(COMPACT_ECO_PNR)/final.def --label "compact packed-write" --tree-built \
+		--jobs $(SIGNOFF_JOBS) $(WB_HALF_CLOCKED) --run $(BUILD)/clocking/compact_packed_write || failed=1; \
+	for pnr in $(PNR) $(FAST_PNR) $(COMPACT_PNR); do \
 		python3 scripts/spare_report.py --def $$pnr/final.def --clusters $$pnr/reports/spares.csv \
 			--lef-dir $(PLATFORM_DIR)/lef > $$pnr/reports/spare_report.txt || failed=1; \
 	done; \
-	for level in eco fast/eco; do \
+	for level in eco fast/eco compact/eco; do \
 		python3 scripts/spare_report.py --def $(BUILD)/$$level/pnr/final.def --clusters $(BUILD)/$$(dirname $$level)/pnr/reports/spares.csv \
 			--lef-dir $(PLATFORM_DIR)/lef > $(BUILD)/$$level/pnr/reports/spare_report.txt || failed=1; \
 	done; \
 	test $$failed -eq 0
 
 # Release: the sign-off above with the release bars (nothing may be open), then the hand-off views of
-# the four levels, each built and checked. From a fresh clone it rebuilds every stage. The figures that
-# it compares are recorded beforehand by make signoff SIGNOFF_FLAGS=--record, since sign-off records
-# only in a run of its own.
-.PHONY: release
+# the six levels, each built and checked, and the reports on the changes' paths and layers. The views
+# go in three streams side by side, one a grade or outline, each at 2 jobs of 2 threads. From a fresh
+# clone it rebuilds every stage. The figures that it compares are recorded beforehand by make signoff
+# SIGNOFF_FLAGS=--record, since sign-off records only in a run of its own.
+VIEW_OPTIONS := -j 2 HANDOFF_THREADS=2 HANDOFF_JOBS=3
+.PHONY: release release_views_base release_views_fast release_views_compact
 release: SIGNOFF_FLAGS = --release
 release: signoff
-	$(MAKE) -j 3 handoff
-	$(MAKE) -j 3 handoff HANDOFF_PNR=$(BASE_ECO_PNR) HANDOFF_OUT=$(BUILD)/eco/handoff HANDOFF_REVISION=packed_write
-	$(MAKE) -j 3 handoff GRADE=fast
-	$(MAKE) -j 3 handoff GRADE=fast HANDOFF_PNR=$(FAST_ECO_PNR) HANDOFF_OUT=$(FAST)/eco/handoff \
-		HANDOFF_REVISION=fast_packed_write SLOT_DEF=$(BASE_ECO_PNR)/final.def
+	@failed=0; pids=; \
+	for stream in base fast compact; do \
+		$(MAKE) --no-print-directory release_views_$$stream > $(BUILD)/release_views_$$stream.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	cat $(BUILD)/release_views_base.log $(BUILD)/release_views_fast.log $(BUILD)/release_views_compact.log; \
+	test $$failed -eq 0
+	$(MAKE) layer_diff
+	$(MAKE) markers
+
+release_views_base:
+	$(MAKE) $(VIEW_OPTIONS) handoff
+	$(MAKE) $(VIEW_OPTIONS) handoff HANDOFF_PNR=$(BASE_ECO_PNR) HANDOFF_OUT=$(BUILD)/eco/handoff HANDOFF_REVISION=packed_write
 	$(MAKE) shift_links
 	$(MAKE) shift_links LINKS_PNR=$(BASE_ECO_PNR) LINKS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco
-	$(MAKE) shift_links GRADE=fast
-	$(MAKE) shift_links GRADE=fast LINKS_PNR=$(FAST_ECO_PNR) LINKS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_fast_eco
 	$(MAKE) change_paths
 	$(MAKE) change_paths PATHS_PNR=$(BASE_ECO_PNR) PATHS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco
+
+release_views_fast:
+	$(MAKE) $(VIEW_OPTIONS) handoff GRADE=fast
+	$(MAKE) $(VIEW_OPTIONS) handoff GRADE=fast HANDOFF_PNR=$(FAST_ECO_PNR) HANDOFF_OUT=$(FAST)/eco/handoff \
+		HANDOFF_REVISION=fast_packed_write SLOT_DEF=$(BASE_ECO_PNR)/final.def
+	$(MAKE) shift_links GRADE=fast
+	$(MAKE) shift_links GRADE=fast LINKS_PNR=$(FAST_ECO_PNR) LINKS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_fast_eco
 	$(MAKE) change_paths GRADE=fast
 	$(MAKE) change_paths GRADE=fast PATHS_PNR=$(FAST_ECO_PNR) PATHS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_fast_eco
-	$(MAKE) layer_diff
+
+release_views_compact:
+	$(MAKE) $(VIEW_OPTIONS) handoff GRADE=compact
+	$(MAKE) $(VIEW_OPTIONS) handoff GRADE=compact HANDOFF_PNR=$(COMPACT_ECO_PNR) HANDOFF_OUT=$(COMPACT)/eco/handoff \
+		HANDOFF_REVISION=compact_packed_write
+	$(MAKE) shift_links GRADE=compact
+	$(MAKE) shift_links GRADE=compact LINKS_PNR=$(COMPACT_ECO_PNR) LINKS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_compact_eco
+	$(MAKE) change_paths GRADE=compact
+	$(MAKE) change_paths GRADE=compact PATHS_PNR=$(COMPACT_ECO_PNR) PATHS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_compact_eco
 
 # The integration notes' release tables (pin order, macro power) from the base's final layout and its
-# sign-off power run, and the hand-off tables from the three levels' model checks; RELEASE_SOURCE names
+# sign-off power run, and the hand-off tables from the six levels' model checks; RELEASE_SOURCE names
 # the run and commit, for example "run 13, commit abc1234"
 .PHONY: release_tables
 release_tables:
@@ -439,7 +540,8 @@ release_tables:
 	mv doc/release_tables.rst.new doc/release_tables.rst
 	python3 scripts/handoff_tables.py --revision "base revision" $(BUILD)/handoff \
 		--revision "packed-write revision" $(BUILD)/eco/handoff --revision "1 GHz grade" $(FAST)/handoff \
-		--revision "1 GHz packed-write revision" $(FAST)/eco/handoff \
+		--revision "1 GHz packed-write revision" $(FAST)/eco/handoff --revision "compact base revision" $(COMPACT)/handoff \
+		--revision "compact packed-write revision" $(COMPACT)/eco/handoff \
 		--source "$(RELEASE_SOURCE)" > doc/handoff_tables.rst.new
 	mv doc/handoff_tables.rst.new doc/handoff_tables.rst
 
@@ -473,7 +575,7 @@ flow-cases:
 # example HANDOFF_PNR=build/eco/pnr HANDOFF_OUT=build/eco/handoff HANDOFF_REVISION=packed_write.
 HANDOFF_PNR ?= $(GRADE_BUILD)/pnr
 HANDOFF_OUT ?= $(GRADE_BUILD)/handoff
-HANDOFF_REVISION ?= $(if $(filter fast,$(GRADE)),fast,base)
+HANDOFF_REVISION ?= $(GRADE)
 HANDOFF_THREADS ?= 4
 HANDOFF_JOBS ?= 6
 HANDOFF_RUN = $(HANDOFF_OUT)/run
@@ -557,11 +659,13 @@ $(HANDOFF_RUN)/model_check.log: $(HANDOFF_BLOCK) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 # The 1 GHz grade's abstract is also held to the base revision's final layout, pins and supply pins, so
 # that either grade fits the slot.
 SLOT_DEF ?= $(BUILD)/pnr/final.def
+# the bad case moves issue_data[0] one track, from where the grade's outline puts it
+PIN_MOVED_CASE := tests/cases/abstract_pin_moved$(if $(filter compact,$(GRADE)),_compact).sed
 $(HANDOFF_RUN)/abstract_pins.log: $(HANDOFF_OUT)/$(DESIGN).lef $(HANDOFF_RUN)/inputs.stamp scripts/check_abstract_pins \
-		tests/cases/abstract_pin_moved.sed $(if $(filter fast,$(GRADE)),$(SLOT_DEF))
+		$(PIN_MOVED_CASE) $(if $(filter fast,$(GRADE)),$(SLOT_DEF))
 	python3 scripts/check_abstract_pins --lef $(HANDOFF_OUT)/$(DESIGN).lef --def $(HANDOFF_PNR)/final.def > $@.new 2>&1 \
 		|| { cat $@.new; exit 1; }
-	sed -f tests/cases/abstract_pin_moved.sed $(HANDOFF_OUT)/$(DESIGN).lef > $(HANDOFF_RUN)/moved_pin.lef
+	sed -f $(PIN_MOVED_CASE) $(HANDOFF_OUT)/$(DESIGN).lef > $(HANDOFF_RUN)/moved_pin.lef
 	@! cmp -s $(HANDOFF_RUN)/moved_pin.lef $(HANDOFF_OUT)/$(DESIGN).lef || { echo "FAIL: the moved-pin case changed nothing"; exit 1; }
 	@if python3 scripts/check_abstract_pins --lef $(HANDOFF_RUN)/moved_pin.lef --def $(HANDOFF_PNR)/final.def \
 		> $(HANDOFF_RUN)/abstract_pins_bad.log 2>&1; then echo "FAIL: the pin check passed a moved pin"; exit 1; fi

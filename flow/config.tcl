@@ -37,6 +37,9 @@ set core_margin 1.08
 # Core outline frozen at RTL freeze (width, height in um). It was derived from the first synthesis
 # at 48% utilisation; the floorplan now keeps it and only reports the utilisation.
 set frozen_core {154.872 130.140}
+# Utilisation window of the placed and final layouts, held by the floorplan check: scan, spares, the
+# tree and repair add about 6 points to the outline's
+set placed_utilization {0.45 0.56}
 set macro_master fakeregfile_128x64
 # Macros sit on a 2.16 um grid, a whole number of rows (0.27) and of M4 tracks (0.048), so their pins
 # land on tracks.
@@ -152,6 +155,8 @@ set hold_margin 8
 # 850 MHz every path has slack to spare, so the repair only mends misses
 set setup_margin_placed 0
 set setup_margin 0
+# More options of the setup repair on the finished tree
+set tree_repair_options {}
 # Hold repair may use the kit's delay cells, which the pattern *xp* above bars, and leaves every path
 # at least the setup target (120 ps) and 40 ps that routing may take back
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -144,7 +144,7 @@ stage_log $stage [format "macro clock lead at the slow corner: %.1f to %.1f ps" 
 # this placement estimate the clock arrivals spread half as much as once routed.
 read_constraints_on_wires placement
 stage_log $stage "before repair: [slack_summary]"
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$tree_repair_options
 detailed_placement
 optimize_mirroring
 global_connect

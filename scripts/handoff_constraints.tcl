@@ -32,7 +32,7 @@ foreach clock {clk ring_clk} {
 report_group_slacks signoff
 
 # Budgets of the specification, in ps after the mean clock arrival: max and min
-set functional_period [dict get {base 1176.0 fast 1000.0} $flow_grade]
+set functional_period [dict get {base 1176.0 compact 1176.0 fast 1000.0} $flow_grade]
 set core_period [dict get [list func $functional_period shift 10000.0] $mode]
 set scan_budget [dict get {func 500 shift 2500} $mode]
 set budgets [list \
@@ -47,7 +47,7 @@ set budgets [list \
   "" ring_clk input {scan_in[7]} $scan_budget 0 \
   "" ring_clk output {scan_out[7]} $scan_budget 0]
 if {$mode eq "shift"} {
-  set scan_enable_budget [dict get {base 500 fast 400} $flow_grade]
+  set scan_enable_budget [dict get {base 500 compact 500 fast 400} $flow_grade]
   lappend budgets "Scan enable in shift mode: $scan_enable_budget ps, as its ring-domain paths keep the crossing bound" \
     clk input {scan_en} $scan_enable_budget 0
 }
