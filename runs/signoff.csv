@@ -17,6 +17,42 @@ tarweed_rf,setup_slack_ns,0.194201
 tarweed_rf,synth_cells,30347
 tarweed_rf,timed_endpoints,52816
 tarweed_rf,wire_length_um,384214
+tarweed_rf_compact,bench_cycles,3869
+tarweed_rf_compact,bench_uniform_ops_per_cycle,1
+tarweed_rf_compact,bench_vector_ops_per_cycle,1
+tarweed_rf_compact,bench_window_cycles,2400
+tarweed_rf_compact,cell_area_um2,6411.06
+tarweed_rf_compact,core_area_um2,17537.7
+tarweed_rf_compact,die_area_um2,18118
+tarweed_rf_compact,die_aspect_ratio,1.24385
+tarweed_rf_compact,excepted_endpoints,1710
+tarweed_rf_compact,exceptions,9
+tarweed_rf_compact,hold_slack_ns,0.008121
+tarweed_rf_compact,max_delays_ns,1.176
+tarweed_rf_compact,period_ns,1.176
+tarweed_rf_compact,power_mw,123.842
+tarweed_rf_compact,setup_slack_ns,0.186954
+tarweed_rf_compact,synth_cells,30347
+tarweed_rf_compact,timed_endpoints,52816
+tarweed_rf_compact,wire_length_um,399123
+tarweed_rf_compact_eco,bench_cycles,3869
+tarweed_rf_compact_eco,bench_uniform_ops_per_cycle,1
+tarweed_rf_compact_eco,bench_vector_ops_per_cycle,1
+tarweed_rf_compact_eco,bench_window_cycles,2400
+tarweed_rf_compact_eco,cell_area_um2,6411.06
+tarweed_rf_compact_eco,core_area_um2,17537.7
+tarweed_rf_compact_eco,die_area_um2,18118
+tarweed_rf_compact_eco,die_aspect_ratio,1.24385
+tarweed_rf_compact_eco,excepted_endpoints,1710
+tarweed_rf_compact_eco,exceptions,9
+tarweed_rf_compact_eco,hold_slack_ns,0.007274
+tarweed_rf_compact_eco,max_delays_ns,1.176
+tarweed_rf_compact_eco,period_ns,1.176
+tarweed_rf_compact_eco,power_mw,123.877
+tarweed_rf_compact_eco,setup_slack_ns,0.187083
+tarweed_rf_compact_eco,synth_cells,30375
+tarweed_rf_compact_eco,timed_endpoints,52820
+tarweed_rf_compact_eco,wire_length_um,399726
 tarweed_rf_eco,bench_cycles,3869
 tarweed_rf_eco,bench_uniform_ops_per_cycle,1
 tarweed_rf_eco,bench_vector_ops_per_cycle,1
@@ -39,39 +75,39 @@ tarweed_rf_fast,bench_cycles,4030
 tarweed_rf_fast,bench_uniform_ops_per_cycle,1
 tarweed_rf_fast,bench_vector_ops_per_cycle,1
 tarweed_rf_fast,bench_window_cycles,2400
-tarweed_rf_fast,cell_area_um2,6325.1
+tarweed_rf_fast,cell_area_um2,6404.66
 tarweed_rf_fast,core_area_um2,20155
 tarweed_rf_fast,die_area_um2,20775.3
 tarweed_rf_fast,die_aspect_ratio,1.18694
-tarweed_rf_fast,energy_per_cycle_pj,144.274
+tarweed_rf_fast,energy_per_cycle_pj,144.196
 tarweed_rf_fast,excepted_endpoints,1710
 tarweed_rf_fast,exceptions,9
-tarweed_rf_fast,hold_slack_ns,0.007032
+tarweed_rf_fast,hold_slack_ns,0.005856
 tarweed_rf_fast,max_delays_ns,1
 tarweed_rf_fast,period_ns,1
-tarweed_rf_fast,power_mw,144.274
-tarweed_rf_fast,setup_slack_ns,0.073719
+tarweed_rf_fast,power_mw,144.196
+tarweed_rf_fast,setup_slack_ns,0.078531
 tarweed_rf_fast,synth_cells,30426
 tarweed_rf_fast,timed_endpoints,52816
 tarweed_rf_fast,vector_ops_per_ns,1
-tarweed_rf_fast,wire_length_um,384845
+tarweed_rf_fast,wire_length_um,388225
 tarweed_rf_fast_eco,bench_cycles,4030
 tarweed_rf_fast_eco,bench_uniform_ops_per_cycle,1
 tarweed_rf_fast_eco,bench_vector_ops_per_cycle,1
 tarweed_rf_fast_eco,bench_window_cycles,2400
-tarweed_rf_fast_eco,cell_area_um2,6325.1
+tarweed_rf_fast_eco,cell_area_um2,6404.66
 tarweed_rf_fast_eco,core_area_um2,20155
 tarweed_rf_fast_eco,die_area_um2,20775.3
 tarweed_rf_fast_eco,die_aspect_ratio,1.18694
-tarweed_rf_fast_eco,energy_per_cycle_pj,144.324
+tarweed_rf_fast_eco,energy_per_cycle_pj,144.249
 tarweed_rf_fast_eco,excepted_endpoints,1710
 tarweed_rf_fast_eco,exceptions,9
-tarweed_rf_fast_eco,hold_slack_ns,0.006928
+tarweed_rf_fast_eco,hold_slack_ns,0.004387
 tarweed_rf_fast_eco,max_delays_ns,1
 tarweed_rf_fast_eco,period_ns,1
-tarweed_rf_fast_eco,power_mw,144.324
-tarweed_rf_fast_eco,setup_slack_ns,0.072979
+tarweed_rf_fast_eco,power_mw,144.249
+tarweed_rf_fast_eco,setup_slack_ns,0.076638
 tarweed_rf_fast_eco,synth_cells,30546
 tarweed_rf_fast_eco,timed_endpoints,52820
 tarweed_rf_fast_eco,vector_ops_per_ns,1
-tarweed_rf_fast_eco,wire_length_um,385487
+tarweed_rf_fast_eco,wire_length_um,388847
