@@ -349,6 +349,89 @@ drop with the grid frozen and spares only leaking, the arithmetic of raising
 the hold margin from 5 to 8 ps, and the 1 GHz packed-write limits file
 against the grade's.
 
+Compact derivative and the upper-layer grid
+-------------------------------------------
+
+The plan's section on the compact derivative, its two limits files and the
+1 GHz grade's legal M8 pattern were reviewed before any work on them, by a
+reviewer who had no part in them and got the requirements, the plan, the
+limits, the released plan and sign-off's documentation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - The released outline comes from a 48% starting utilisation frozen at
+       RTL freeze. The derivative starts at about 55% and sets its outline
+       at global route, and the floorplan check, which held one utilisation
+       window for every layout, would fail on it.
+     - high
+     - The derivative is a product of its own beside the released levels.
+       The plan states its outline and starting utilisation with the
+       reasons, and the floorplan check holds each level to its own frozen
+       core and utilisation window (``flow/grade_compact.tcl``).
+     - ``tests/run_floorplan_cases``: the compact layout fails on outline
+       and utilisation with the released settings and passes with its own;
+       the own checks on both compact levels (runs 55, 57)
+   * - 25
+     - Six bumps a rail need a die at least 150 um wide and, within the
+       aspect ratio, about 120 um tall, so a ceiling of 18,100 um2 left one
+       outline and no fallback.
+     - high
+     - The ceiling is 18,700 um2. The first outline is 150.120 x
+       120.690 um, judged at global route, and the die would grow a few
+       rows and sites at a time only if it could not close.
+     - the candidates at global route in the run record (runs 49 to 55);
+       the first outline closed with a new channel split and is frozen
+   * - 26
+     - The bump-offset sweep stepped 5 um in x and 10 um in y from the
+       origin, with a 1 x 2.5 um refinement around the coarse worst, so it
+       never sampled the edges of the window where the fewest bumps lie over
+       the die (on the compact die columns at 0.2 um and rows at 20.7 um; on
+       the released die rows from 45 to 50 um).
+     - medium
+     - The sweep adds the offsets just inside each edge of that window in
+       both directions and refines around the worst coarse offset and the
+       worst edge offset. Every grid was analysed again, and sign-off's
+       drop runs at the new feed points on all six levels.
+     - ``bump_offsets.txt`` of each grid, old and new worst offsets in the
+       run record (runs 48, 51, 52), sign-off ``ir`` on six levels (run 57)
+   * - 27
+     - Sign-off counts the upper layers' spacing and width markers as a
+       stock block's and samples windows only, so release 1.5 passed with
+       231 M8.S.6 markers and one M8.S.8 on the 1 GHz grid.
+     - medium
+     - The plan gives the straps' widths and gaps from the deck. Its
+       example of a legal pattern, 0.44 um straps with 0.12 um gaps, breaks
+       M8.S.8 too, which asks 1.0 um between edges of 1.0 um or longer, so
+       every M8 and M9 strap pair keeps 1.0 um gaps and the 1 GHz grade
+       takes the 850 MHz straps (2.0 um at 6.0 um). ``make markers`` fails
+       on any M8 or M9 marker over the whole die.
+     - ``tests/run_marker_cases`` (the 0.44 and 0.48 um pairs fail, the
+       grids' pairs pass), ``make markers`` on the six final layouts
+       (runs 52, 57)
+   * - 28
+     - The first outline's core (147.960 x 118.260 um) had an aspect ratio
+       of 1.2511, over 1.25, while its die passed.
+     - low
+     - The first outline is 150.120 x 120.690 um, whose core (147.960 x
+       118.530 um, 1.248) and die (1.244) are both within 1.25.
+     - the floorplan check's aspect item on the compact layouts
+
+Checked and found sound in that review: the area and its saving over 128
+copies, the channel and band widths, the pin pitch on every edge, the bump
+count by centre, the spare share and reach on the smaller die, hold with a
+shorter tree, the packed-write qualifier and its ``[frozen]`` table on the
+new base, the compact limits against the released ones, and the 850 MHz M8
+and M9 straps (2.0 um at 6.0 um), which meet the deck's gap and width
+exactly.
+
 Layout findings
 ---------------
 
@@ -378,3 +461,28 @@ of the plan.
        cells and 160 ps of setup slack kept.
      - runs 16 to 18 (stage figures), runs 22 and 23 (sign-off), ``make
        hold_report``
+   * - 29
+     - The ECO's scratch route held the clock nets as plain special wiring,
+       so a changed net could run at the default spacing beside a clock
+       wire that carries the double-spacing rule. Release 1.5's 1 GHz
+       packed-write layout had two ``wb_half`` nets 0.032 um from
+       ``clknet_0_clk`` on M6, where the rule asks 0.064 um (9 places).
+       Sign-off's routing check holds such nets to the LEF's spacing only.
+     - medium
+     - The hold step lists the held shapes drawn with the rule, and the
+       scratch session puts an obstruction on each, grown by the rule's
+       extra spacing. ``scripts/check_clock_spacing.py`` runs on every
+       spliced DEF and fails on a changed net closer than the rule.
+     - ``tests/run_clock_spacing_cases``, the check in each ECO build and
+       in the own checks (runs 52, 55, 57); the released 850 MHz layout
+       passes it and its route comes back byte for byte
+   * - 30
+     - The window-edge sweep first refined only around the worst offset of
+       all. On the compact die the worst edge offset (VSS 2.957% at (1.2,
+       47.5) um) drew the refinement away from a worse interior point near
+       the window's corner, (2.0, 22.5) um at 2.971%, which the old sweep
+       had found.
+     - low
+     - The sweep refines around the worst coarse offset and around the
+       worst edge offset.
+     - ``bump_offsets.txt`` of the compact grid (runs 49, 51)

@@ -18,8 +18,10 @@ outline, pins, grid, clock tree and cells; the packed-write revision differs
 in its signal wiring alone (section "Packed-write revisions and spare
 cells"). ``make handoff GRADE=fast`` writes the 1 GHz grade's views into
 ``build/fast/handoff``, and its packed-write revision's go to
-``build/fast/eco/handoff`` (section "1 GHz grade"). ``make release`` builds
-and checks all four.
+``build/fast/eco/handoff`` (section "1 GHz grade"), and ``make handoff
+GRADE=compact`` and its packed-write counterpart write the compact
+derivative's into ``build/compact/handoff`` and ``build/compact/eco/handoff``
+(section "Compact derivative"). ``make release`` builds and checks all six.
 
 =================================  ================================================================
 View                               Contents and how it is made
@@ -198,23 +200,24 @@ the 850 MHz base revision's final layout, every signal pin on its position
 and layer and every supply pin shape present, and fails on a moved pin.
 
 =================================  =============================================================
-Item                               1 GHz base revision (run 45)
+Item                               1 GHz base revision (run 57)
 =================================  =============================================================
 ``clk``                            1,000 ps in ``func``, 10 ns in ``shift``; ``ring_clk`` 10 ns
 crossing bound                     1,000 ps (``set_max_delay -ignore_clock_latency``)
 ``scan_en`` in shift mode          400 ps after the mean clock arrival at the registers
 port delays                        as at 850 MHz, in ps
-power at the workload (TT)         144.3 mW, of which macros 16 x (Liberty power + 2.35 mW)
-energy per cycle                   144.3 pJ (at most 152 pJ)
-static drop at the worst offset    VDD 1.94%, VSS 1.70%
-SLVT share                         3.0% of cells
-setup at SS, hold at FF            +73.7 ps, +7.0 ps
+power at the workload (TT)         144.2 mW, of which macros 16 x (Liberty power + 2.35 mW)
+energy per cycle                   144.2 pJ (at most 152 pJ)
+static drop at the worst offset    VDD 2.79%, VSS 2.26%
+SLVT share                         1.1% of cells
+setup at SS, hold at FF            +78.5 ps, +5.9 ps
 =================================  =============================================================
 
-The grade has its own power grid: M8 carries narrow straps every 1.12 um,
-and M5 has more straps beside the macro columns. M9, and so the supply pins,
-are those of the 850 MHz grade. The chip's grid must supply the grade's
-higher current (144.3 mW against 123.2 mW).
+The grade has its own power grid: M5 has more straps beside the macro
+columns and over the macros up to their edges. M8 and M9, and so the supply
+pins, are those of the 850 MHz grade (M8 had narrow straps every 1.12 um up to
+release 1.5, which broke the deck's spacing rules). The chip's grid must supply the grade's
+higher current (144.2 mW against 123.2 mW).
 
 Since release 1.5 the grade has its packed-write revision,
 ``tarweed_rf_fast_eco``, with views from ``make handoff GRADE=fast
@@ -223,6 +226,49 @@ HANDOFF_REVISION=fast_packed_write SLOT_DEF=build/eco/pnr/final.def``. Its
 abstract is held against the 850 MHz packed-write revision's final layout,
 as the 1 GHz base's is against the 850 MHz base's, so either grade of either
 revision fits its slot.
+
+Compact derivative
+------------------
+
+The compact derivative is the 850 MHz base revision and its packed-write
+revision in a smaller die, signed off as ``tarweed_rf_compact`` and
+``tarweed_rf_compact_eco``. Its views come from ``make handoff
+GRADE=compact`` into ``build/compact/handoff``, and for the packed-write
+revision from ``make handoff GRADE=compact
+HANDOFF_PNR=build/compact/eco/pnr HANDOFF_OUT=build/compact/eco/handoff
+HANDOFF_REVISION=compact_packed_write``, in the same form as the released
+views. The clocks, port budgets, constraints, scan chains and models' port
+groups are the 850 MHz base's, so a chip times it as it times that level.
+
+It is not interchangeable with the released outline. The die, the pin
+positions and the supply pins are its own, though every pin keeps its edge,
+layer and order, so it needs a slot of its own:
+
+=================================  ==============================  ==============================
+Item                               Released 850 MHz                Compact
+=================================  ==============================  ==============================
+die                                157.032 x 132.300 um            150.120 x 120.690 um
+die area                           20,775 um2                      18,118 um2, 12.8% less
+core inside the die                1.08 um on every side           1.08 um on every side
+south pins (769)                   0.20 um apart                   0.19 um apart
+supply pins                        M9 straps, 2.0 um every 6.0 um  M9 straps, 2.0 um every 6.0 um
+macro columns (x of the west       15.07, 51.73, 88.40, 125.06 um  12.10, 48.11, 83.21, 119.23 um
+macro)
+=================================  ==============================  ==============================
+
+Over the 128 copies the derivative saves 0.34 mm2. Its grid was signed off
+with the same bump assumption as the released levels: each rail's bumps on a
+50 um pitch with 16 um pads, at the worst offset of each rail that the
+window-edge sweep finds (VDD bumps from (45.0, 0.0) um, VSS from (47.9,
+47.5) um). The die is at least 150 um wide and 100 um tall, so every offset
+keeps six bumps of each rail over it, as on the released die.
+
+Its packed-write revision is a metal-only change of the compact base, like
+the released ones, and differs from it on the same masks (``make
+layer_diff``): M1 only by the landing pads of new V1 vias, V1 to V6 and M2 to
+M7; the front end, V0, V7, M8, V8 and M9 are the same. The compact base
+carries 591 spares in 48 clusters, since the smaller die holds fewer
+clusters, and the change takes 30 of them, as at the other grades.
 
 Packed-write revisions and spare cells
 --------------------------------------
@@ -245,8 +291,8 @@ V7, M8, V8, M9               the same (power only, also held by ``frozen``)
 ===========================  =================================================
 
 So a change between the revisions costs the M1 to M7 and V1 to V6 masks.
-At 850 MHz 52 nets were rerouted, at 1 GHz 53 (sign-off's
-``nets_rerouted``, run 45).
+At 850 MHz 52 nets were rerouted, at 1 GHz and in the compact derivative 53
+(sign-off's ``nets_rerouted``, run 57).
 
 Each packed-write change took 30 spares: two buffers, four delay cells, and
 two inverters and four ``OA21x2`` a column. What is left for a later fix,

@@ -1,13 +1,13 @@
 Open items
 ==========
 
-Release 1.5 meets every check and locked limit of sign-off at its four
-levels: the base and packed-write revisions of the 850 MHz and the 1 GHz
-grade. What stays open are margins that the block sets itself, costs of the
+Release 1.6 meets every check and locked limit of sign-off at its six
+levels: the base and packed-write revisions of the 850 MHz grade, the 1 GHz
+grade and the compact derivative. What stays open are margins that the block sets itself, costs of the
 spares and the metal-only change, limits of the kit's views and of the
 hand-off models, and places where a check of the project's own stands in for
-one that sign-off does not make. Of these, the 850 MHz grid's drop (VDD
-2.78%) is nearest its limit.
+one that sign-off does not make. Of these, the drops (VDD 2.78 to 2.79% on
+every grid) are nearest their limit.
 
 Each item below has one line in the README. Run numbers refer to
 ``runs/index.rst`` and the records beside it.
@@ -26,7 +26,10 @@ block's own. It cost 156 hold buffers at 850 MHz (715 against 559) and 108
 in the 1 GHz grade (794 against 686), counted by ``make hold_report`` on the
 final layouts of release 1.4 rebuilt from its commit and of release 1.5
 (run 41). A chip that times the block flat may read a few picoseconds less
-again.
+again. On the legal M8 grid the 1 GHz base reads +5.9 ps and its packed-write
+revision +4.4 ps at FF (run 56), the latter under the block's own 5 ps target,
+at a macro's ``wdata_in[15]``, a net that the change does not touch. The
+compact levels read +8.1 and +7.3 ps.
 
 Hold buffers on input paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -63,21 +66,33 @@ Scan enable budget, 1 GHz grade
 
 The grade's ``scan_en`` budget is 400 ps, derived from its 1,000 ps crossing
 bound, where the 850 MHz levels keep 500 ps. It is the block's own, like the
-850 MHz budget. Its worst shift-mode setup is +95.5 ps at SS (run 45; +135.5
-ps in release 1.4, run 37).
+850 MHz budget. Its worst shift-mode setup is +142.2 ps at SS on the legal M8
+grid (run 59; +95.5 ps in release 1.5, run 45, and +135.5 ps in release 1.4,
+run 37).
 
 Power
 -----
 
-Drop on the 850 MHz grid
-~~~~~~~~~~~~~~~~~~~~~~~~
+Drops near the limit
+~~~~~~~~~~~~~~~~~~~~
 
-The static drop rose from VDD 2.40% in release 1.0 (run 14) to 2.79% in
-release 1.1 (run 23) and is 2.78% in release 1.5 (run 45), against the 3%
-limit. Its worst
-point is the macro clock branch's buffer east of column 3
-(``macro_clock_buffer_col3_east``). It switches every cycle in the strip
-beside the east edge, about 30 um from the nearest VDD bumps.
+Every grid reads within 0.22 points of the 3% limit at its worst bump offset:
+
+=============  ======  ======  ==============================================
+Grid           VDD     VSS     Worst point
+=============  ======  ======  ==============================================
+850 MHz        2.78%   2.75%   ``macro_clock_buffer_col3_east``
+1 GHz          2.79%   2.26%   column 3's east macro (``u_col3.g_bank[3]``)
+compact        2.78%   2.68%   column 0's bank 2 macro
+=============  ======  ======  ==============================================
+
+The 850 MHz drop rose from VDD 2.40% in release 1.0 (run 14) to 2.79% in
+release 1.1 (run 23). Its worst point switches every cycle in the strip
+beside the east edge, about 30 um from the nearest VDD bumps. The window-edge
+sweep moved the VSS offset and raised VSS from below VDD to 2.75% (run 48).
+The 1 GHz grid read 1.94% with its first M8 pattern, which broke the deck's
+rules (run 56). The compact grid needed the 1 GHz grade's measures to come
+down from 3.61% (runs 50 and 51).
 
 Macro views
 ~~~~~~~~~~~
@@ -90,25 +105,22 @@ the grade's power and drop with 2.35 mW added instead.
 Grid check on a layout
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The grid check on a layout (``make grid_on_layout``) lays the grade's grid
-on the 850 MHz routed layout, whose signal wires overlap the grade's extra
-M5 straps. The grade's own layout is judged by sign-off's ``ir`` check alone
-(VDD 1.94%, run 45).
+The grid check on a layout (``make grid_on_layout``) lays a grade's grid on
+another routed layout, whose signal wires overlap the grade's extra M5
+straps, and instances that the layout lacks draw no power. It chose the
+compact grid on the compact derivative's first layout (run 51). Each
+level's own layout is judged by sign-off's ``ir`` check alone.
 
 Spares and the metal-only change
 --------------------------------
 
-M8 markers of the 1 GHz grid
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Upper-layer markers
+~~~~~~~~~~~~~~~~~~~
 
-The 1 GHz grid's M8 straps (0.48 um every 1.12 um, 0.08 um apart) give 231
-M8.S.6 markers and 1 M8.S.8 marker over the whole die in the kit's deck,
-which the 850 MHz grid does not have (``make markers``, run 44). Sign-off
-does not judge them, since stock blocks break these rules too. The deck asks
-1.0 um between M8 shapes with an edge of 1 um or more, so every strap pair
-needs that gap, and at the 2.0 um maximum width a rail covers at most a
-third of M8. Every legal pattern tried read 0.12 to 0.16 points more drop on
-the floorplan and on the layout than the present one, so the markers stand.
+Every grid now has no M8 or M9 marker over the whole die (``make markers``).
+The deck's V7.M8.AUX.2, which asks a V7 cut as wide as the M8 shape above it,
+stands at 182 markers on every grid, since any via array under a wide strap
+breaks it. Sign-off counts it as a rule that stock blocks break too.
 
 Clock skew at 850 MHz
 ~~~~~~~~~~~~~~~~~~~~~
@@ -125,7 +137,8 @@ Spare reach
 
 The plan asks for spares within about 15 um of every register group. The
 worst register of a group is 16.8 um from its nearest free spare of each
-kind (a collector of column 2, run 41). After each packed-write change the
+kind at 850 MHz (a collector of column 2, run 41), 17.0 um at 1 GHz and
+16.3 um in the compact derivative (collectors, run 57). After each packed-write change the
 nearest free buffer to column 3's mask registers and to the write stage is
 28 to 29 um away, since both spare buffers there were taken.
 
@@ -133,24 +146,51 @@ Scratch route of the changed nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The changed nets are routed in a scratch session in which every other net is
-a special net. Held clock nets lose their non-default spacing there, so the
-router may run a new wire at the default spacing beside a clock trunk.
-Sign-off's routing and DRC checks pass, but nothing enforces the clock
-rule. The scratch route runs in the layout tool, because plain OpenROAD left
-5 violations on the same case (``tools/README.rst``).
+a special net. The clock nets' spacing rule is kept by obstructions grown
+around their held shapes, which overlap those shapes, so the router counts
+about 1,700 to 2,300 faults among held shapes and obstructions, stops its
+rounds early and prints that the layout does not close. Only faults on
+changed nets count, and ``scripts/check_clock_spacing.py`` checks the
+result. Where the scratch route cannot reach a spare's pins, the ECO passes
+over that spare and is made again, at most twice (once for the compact
+derivative, run 55). The scratch route runs in the layout tool, because plain
+OpenROAD left 5 violations on the same case (``tools/README.rst``).
 
 Goals of the metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each packed-write configuration holds sign-off's ``nets_rerouted`` to a
 fixed count, the nets that ``flow/eco.tcl`` lists plus the tie net that the
-change leaves with one pin (52 at 850 MHz, 53 at 1 GHz). Any change to the
-ECO must set the count again from its ``eco_nets.txt``.
+change leaves with one pin (52 at 850 MHz, 53 at 1 GHz and 53 for the
+compact derivative). Any change to the ECO must set the count again from its
+``eco_nets.txt``.
 
 The change's hold delay is chosen on placement estimates, one spare delay
-cell at a time, and is not chosen again after the route. The extracted
-figures then show the margin (``wb_half`` hold at FF +37.3 ps at 850 MHz,
-run 45).
+cell at a time, until the estimate is 10 ps over the flow's margin, and is
+not chosen again after the route. The extracted figures then show the margin
+(``wb_half`` hold at FF +37.3 ps at 850 MHz, run 45, and +38.6 ps for the
+compact derivative, run 55).
+
+Compact derivative
+------------------
+
+Pin access in the inner channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the grid that its drop needs, the compact layout routed clean only once
+channels 1 and 3 were widened by 0.9 um each (run 55). Five grid variants on
+the first channel split left 8 to 107 router faults, all at the pins of the
+west macros of columns 1 and 3 (runs 53 and 54). The routed layout has no
+fault, but those pin edges are the layout's tightest places, and a later
+change there (an ECO or a new grid) may meet them again.
+
+Setup repair on the tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the compact grade only, the setup repair after the tree removes no
+buffers, since its sizing pass once took 221 buffers out of the ``scan_en``
+tree and left 61 loads on one net (run 53). The other grades keep the repair
+as released.
 
 Scan
 ----
@@ -198,8 +238,8 @@ RTL change after the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL was changed once after the RTL freeze, to make the reset assertion
-synchronous (commit d528b92). The outline stayed frozen. Release 1.5 changed
-no RTL, only the base scripts, once, for the spares and the hold margin.
+synchronous (commit d528b92). The outline stayed frozen. Releases 1.5 and
+1.6 changed no RTL.
 
 Timing models and clock coverage
 --------------------------------

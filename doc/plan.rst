@@ -311,6 +311,33 @@ M6 and M7 straps have the widest width in their width table, and M8 and M9
 the widest the layers allow (2.0 um), with the 1.0 um spacing that this width
 needs between VDD and VSS.
 
+The M8 and M9 straps are built to the kit's KLayout deck, whose rules for
+both layers are the same (M9's carry the same numbers):
+
+======  ===============================================  ====================
+Rule    Applies to                                       Value
+======  ===============================================  ====================
+M8.W.1  every shape                                      0.04 um wide or more
+M8.W.5  every shape                                      2.0 um wide at most
+M8.S.6  where either facing edge is 0.12 to 0.5 um long  0.12 um apart
+M8.S.7  where either facing edge is 0.5 to 1.0 um long   0.5 um apart
+M8.S.8  where either facing edge is 1.0 um long or more  1.0 um apart
+======  ===============================================  ====================
+
+A strap's long edges are far longer than 1.0 um, so neighbouring straps need
+a 1.0 um gap whatever their width, and the most metal a layer can carry is
+2.0 um straps with 1.0 um gaps, VDD and VSS alternating every 3.0 um (6.0 um
+pitch of a rail). Every grid of the project uses exactly that on M8 and M9.
+The technology LEF asks less (0.5 um from 0.5 um width, nothing beyond 0.04
+um below it), which is how the 1 GHz grade's first M8 pattern (0.48 um at
+0.08 um gaps) passed the router and sign-off, whose DRC judges sample windows
+and counts these rules as a stock block's. ``make markers`` runs the deck's
+M7 to M9 rules over the whole die and fails on any M8 or M9 marker, and
+``tests/run_marker_cases`` shows it failing on 0.44 um straps with 0.12 um
+gaps and on the first 1 GHz pattern. The deck's V7.M8.AUX.2, which asks a V7
+cut as wide as the M8 shape above it, is broken by every via array under a
+wide strap and stands (182 markers on every grid).
+
 The specification counts each macro at 2.0 mW, 32 mW in all. Sign-off adds
 that figure to the power that the macro's Liberty gives at 850 MHz, so it
 counts about 6.7 mW a macro and 107.6 mW for the sixteen, against about
@@ -323,11 +350,33 @@ The die is 157.032 x 132.300 um, which is no multiple of the bump pitch, so
 the 128 copies on the chip see the bumps at many offsets. Depending on the
 offset, 3 or 4 bump columns and 2 or 3 bump rows of a rail have their centres
 over the block, so a rail has 6 to 12 bumps. The grid is therefore sized and
-signed off at the worst offset of each rail. The ``pdn`` stage analyses each
-rail at 50 offsets on a 5 x 10 um grid, then at 40 more on a 1 x 2.5 um grid
-around the worst, and writes the feed points of the worst offset for
-sign-off. The two rails are swept apart, which also covers every offset of
-VSS against VDD.
+signed off at the worst offset of each rail.
+
+The drop is worst in the window of offsets where the fewest bumps lie over
+the die, and there at its edges, where a bump column or row has just left
+the die and the far edge is up to a pitch from its nearest bump. A die of
+width W has one column more while the x offset is at most W modulo 50 um, so
+the window runs from just above that remainder to just below 50 um (7.1 to
+49.9 um in x and 32.4 to 49.9 um in y on this die), and the same holds in y.
+The ``pdn`` stage analyses each rail at 50 offsets on a 5 x 10 um grid, then
+at the offsets 0.1 um inside each edge of the window in both directions (each
+x edge with every coarse y and both y edges, and the other way round), and
+then on a 1 x 2.5 um grid around the worst coarse offset and around the worst
+edge offset. It writes the feed points of the worst offset for sign-off. The
+two rails are swept apart, which also covers every offset of VSS against VDD.
+Up to release 1.5 the sweep had no edge offsets and refined once, so it never
+sampled rows from 45 to 50 um on this die (run 48).
+
+========  ======================  ==========================  ==========================
+Grid      Rail                    Sweep up to release 1.5     Sweep from release 1.6
+========  ======================  ==========================  ==========================
+850 MHz   VDD                     2.814% at (11, 45) um       2.814% at (11, 45) um
+850 MHz   VSS                     2.443% at (15, 40) um       2.700% at (7.1, 35) um
+========  ======================  ==========================  ==========================
+
+The new VSS offset reads 2.75% at sign-off against 3% (run 48), so the
+850 MHz levels keep their layouts and take the new feed points. The 1 GHz
+and compact grids are given in their sections.
 
 The worst case is a rail with six bumps whose last bump column is 46 um
 from the east edge and whose last row is 37 um or more from an edge (for
@@ -535,7 +584,7 @@ resized and moved to 0 (the specification allows 300 added or moved) and
 ``nets_rerouted`` to the nets that the change rewires. The M5 to M7 straps
 share their layers with signal wires, so ``scripts/check_supply_wiring``
 compares the VDD and VSS special wiring of the two final DEFs piece by
-piece; ``make signoff`` runs it for both grades, and CI shows it failing on
+piece; ``make signoff`` runs it for all three pairs, and CI shows it failing on
 a copy with one strap moved (``tests/cases/strap_moved.sed``).
 
 1 GHz speed grade
@@ -603,15 +652,16 @@ Layer   Width            Pitch           Change from 850 MHz
 ======  ===============  ==============  ==============================================
 M5      0.12 um          36.672 um       two more sets, just outside each macro
                                          column's halo, beside the macro clock buffers
-M8      0.48 um          1.12 um         power only, so its pitch closes; 2.0 um at
-                                         6.0 um before
+M8      2.0 um           6.0 um          as at 850 MHz since release 1.6; release 1.4
+                                         and 1.5 had 0.48 um at 1.12 um, which broke
+                                         M8.S.6 and M8.S.8
 M5      0.12 um          1.08 um         over each macro, now up to the macro's edge
                                          (no halo), so that no M4 stripe is fed from
                                          one end only
 ======  ===============  ==============  ==============================================
 
-M9, and so the supply pins, are the 850 MHz grade's. The floorplan analysis
-reads VDD 2.24% and VSS 2.11%, and the 850 MHz routed layout with its
+M9, and so the supply pins, are the 850 MHz grade's. With the first M8
+pattern the floorplan analysis read VDD 2.24% and VSS 2.11%, and the 850 MHz routed layout with its
 instance power scaled to 1 GHz reads 1.94% and 1.80% (2.17% and 2.01% at
 the ceiling). Both are needed: the floorplan analysis holds neither the
 logic where it sits nor the macro clock buffers, and each change alone
@@ -623,4 +673,150 @@ took 30 ps from every path in the first run. Hold repair keeps that target
 and 40 ps for routing (100 ps of setup), where the 850 MHz grade keeps 160 ps:
 at 160 ps, the ``wb_data`` input paths, with 170 to 185 ps of setup, had no
 room for a delay cell (run 31). Hold itself does not depend on the period,
-and is repaired to the same 5 ps margin.
+and is repaired to the same margin (8 ps since release 1.5).
+
+The grade's grid was analysed again with the window-edge sweep and rebuilt
+on the legal M8 straps (run 52):
+
+=========================  ======  ==========================  ==========================
+Grid                       Rail    Sweep up to release 1.5     Sweep from release 1.6
+=========================  ======  ==========================  ==========================
+M8 0.48 um at 1.12 um      VDD     2.243% at (11, 0) um        2.243% at (10.1, 0) um
+M8 0.48 um at 1.12 um      VSS     2.114% at (15, 0) um        2.400% at (7.1, 0) um
+M8 2.0 um at 6.0 um        VDD     2.386% at (11, 0) um        2.386% at (11, 0) um
+M8 2.0 um at 6.0 um        VSS     2.200% at (15, 40) um       2.514% at (7.1, 35) um
+=========================  ======  ==========================  ==========================
+
+At sign-off the legal straps cost more than the floorplan analysis showed:
+VDD 2.79% and VSS 2.26% (run 56), against 1.94% and 1.72% with the first
+pattern (run 45). The worst point moved from the east macro clock buffer
+into column 3's east macro, whose M4 supply stripes drew their current
+laterally through the dense M8, so the floorplan analysis, which spreads the
+cells' power over the taps, did not see it. It is still under 3%.
+
+
+Compact derivative
+------------------
+
+The block is placed 128 times, so every square micron of its outline is
+paid 128 times. The compact derivative is the 850 MHz base revision and its
+packed-write revision in a smaller die, as the sign-off levels
+``tarweed_rf_compact`` and ``tarweed_rf_compact_eco``. Everything else is as
+released: the RTL with the same ``SCALAR_ENTRIES``, the synthesized netlist,
+the testbench, the clocks, the modes, the port budgets, the scan chains, the
+spare mix, the macro columns' order and orientation, and the pin edges and
+order. ``make GRADE=compact`` builds it in ``build/compact`` from the same
+scripts with the settings in ``flow/grade_compact.tcl``. Its die, core, pin
+positions, grid and layout are its own, so it has a slot of its own and is
+not interchangeable with the released outline.
+
+Outline
+~~~~~~~
+
+The outline is set by the bumps. A die at least 150 um wide always has three
+bump columns of each rail over it, and one at least 100 um tall always has
+two rows, so the worst offset keeps six bumps a rail, as on the released
+die. With the aspect ratio at most 1.25 for both the core and the die, the
+smallest such outline on whole sites and rows is the first candidate, and it
+closed at global route (run 49), so it is frozen:
+
+==================================  ======================  ======================
+Item                                Released                Compact
+==================================  ======================  ======================
+die                                 157.032 x 132.300 um    150.120 x 120.690 um
+die area                            20,775 um2              18,118 um2 (12.8% less)
+core                                154.872 x 130.140 um    147.960 x 118.530 um
+core aspect ratio                   1.19                    1.248
+starting utilisation                47.8%                   55.0%
+placed utilisation window           45 to 56%               52 to 64%
+five channels, in total             88.0 um                 81.1 um
+north and south bands, together     62.9 um                 51.3 um
+==================================  ======================  ======================
+
+The starting utilisation (standard cells, taps and macros over the core after
+synthesis) is the derivative's own and replaces the specification's 48%. The
+floorplan check holds each level to its own frozen core and utilisation
+window. The macro band keeps its four columns of four macros, 67.2 um high,
+since the data flow that set it is unchanged, so most of the area comes out
+of the north and south bands, whose cells are about 1.3 times denser. The
+band stays in the middle of the free height. Over 128 copies the derivative
+saves 0.34 mm2.
+
+The floorplan was judged at global route inside the first outline (runs 49
+to 55):
+
+================================  ========  ============  ====================================
+Candidate                         Overflow  Above 100%    Result
+================================  ========  ============  ====================================
+released outline (850 MHz)        0         12.0% of die  placed internal +220.5, issue +211.5 ps
+shares 14/20/20/20/14, 850 grid   0         16.4% of die  placed internal +225.6, issue +242.4 ps;
+                                                          routed clean, drop 3.61% at sign-off
+band 2.16 um south                                        stopped at the tree (``scan_en``
+                                                          fan-out check)
+14/20/20/20/14, compact grid      0         15 to 16%     routing faults at the west pins of
+                                                          columns 1 and 3, five grid variants
+12/21/20/21/14, compact grid      0         14.7% of die  routed clean
+================================  ========  ============  ====================================
+
+The congestion map is hottest in the north band between the columns, and a
+candidate that moved the band 2.16 um south stopped at the tree, so the band
+stays in the middle. Every placed group path of the first candidate is at or
+above the released layout's but ready (+416.6 against +446.9 ps). With the
+grid that its drop needs (below), routing failed only at the pins of the west
+macros of columns 1 and 3, which face the inner channels 1 and 3, in each of
+five variants of the grid. Those two channels therefore take two shares from
+the west outer channel, which carries only column 0's west pins:
+
+=========  ==============  ==============  ==============
+Channel    Released        First compact   Frozen compact
+=========  ==============  ==============  ==============
+0 (west)   14.0 um         12.9 um         11.1 um
+1          20.0 um         18.4 um         19.4 um
+2          20.0 um         18.4 um         18.4 um
+3          20.0 um         18.4 um         19.4 um
+4 (east)   14.0 um         12.9 um         12.9 um
+=========  ==============  ==============  ==============
+
+The die did not need to grow. The outline and the channel split are frozen
+in ``flow/grade_compact.tcl``.
+
+Grid
+~~~~
+
+The 850 MHz grid laid on the smaller die read VDD 3.61% and VSS 3.29% at
+sign-off at the east macro clock buffer of column 3 (run 50): the same six
+bumps carry 15% more power density, and the far edge can be 50 um from its
+nearest bump. On that layout with sign-off's instance powers (``make
+grid_on_layout``, run 51) the 850 MHz grid read VDD 3.17% and VSS 3.30%, M5
+pairs beside the columns alone 2.77%, the macros' M5 straps up to their edges
+alone 3.17%, and both 2.04% and 2.17%. The grid therefore takes the 1 GHz
+grade's two measures:
+
+======  ===============  ==============  ==============================================
+Layer   Width            Pitch           Change from the 850 MHz grid
+======  ===============  ==============  ==============================================
+M5      0.12 um          one pair        0.14 um outside a column's halo, where no core
+                                         M5 strap stands within 2.7 um (half the core
+                                         pitch): next to the macro clock buffers and
+                                         the rows' ends
+M5      0.12 um          1.08 um         over each macro up to its edges (no halo), at
+                                         a 0.78 um offset so that the pairs clear both
+                                         pin edges by about 0.78 um
+======  ===============  ==============  ==============================================
+
+A pair beside every column edge failed routing where it stood 2 um from a
+core strap, and an M3 pair, a wider clearance and moving the macro clock
+buffers onto core straps failed too (run 54). M8 and M9 are the 850 MHz
+straps and meet the deck's rules, so the supply pins are M9 straps of 2.0 um
+every 6.0 um as on the released die. On the floorplan the sweep up to
+release 1.5 finds VDD 2.014% at (45, 0) um and VSS 2.086% at (2.0, 47.5) um,
+and the window-edge sweep VDD 2.014% at (45, 0) um and VSS 2.114% at (47.9,
+47.5) um. Sign-off reads VDD 2.78% and VSS 2.68% (run 57).
+
+Tree and repair
+~~~~~~~~~~~~~~~
+
+The tree keeps its structure and targets. On the finished tree the setup
+repair's sizing pass took 221 buffers out of the ``scan_en`` tree and left 61
+loads on one net, over the flow's fan-out limit of 24, so on this grade it
+removes no buffers (run 53).
