@@ -67,7 +67,7 @@ Scan enable budget, 1 GHz grade
 The grade's ``scan_en`` budget is 400 ps, derived from its 1,000 ps crossing
 bound, where the 850 MHz levels keep 500 ps. It is the block's own, like the
 850 MHz budget. Its worst shift-mode setup is +142.2 ps at SS on the legal M8
-grid (run 59; +95.5 ps in release 1.5, run 45, and +135.5 ps in release 1.4,
+grid (run 60; +95.5 ps in release 1.5, run 45, and +135.5 ps in release 1.4,
 run 37).
 
 Power

@@ -6,6 +6,14 @@ One row for each run that decided something. Timing is at the SS corner
 clock tree the clocks are ideal. Area is the standard-cell area without
 macros. The records beside this file give the cause and the fix.
 
+Runs 48 to 59 ran on an earlier machine, which was replaced before their
+commits landed. Their scripts, settings and records landed afterwards as
+commits 3a84fb5 to 757964d, grouped by change. For those rows the commit
+column names the landed commit that holds what the run used, "not landed as
+run" says that the commit the run was made at is gone, and "before" marks a
+run made at an earlier state of that change. Run 60 rebuilt every level from
+the landed commits on the present machine.
+
 .. list-table::
    :header-rows: 1
 
@@ -537,3 +545,179 @@ macros. The records beside this file give the cause and the fix.
      - n/a
      - n/a
      - ``r41_spares_release_1_5.rst``
+   * - 48
+     - 6eb5948 (not landed as run)
+     - window-edge bump sweep on the released grids; ``ir`` alone on the 850 MHz base at the new feed points: VDD 2.78%, VSS 2.75%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r48_compact_release_1_6.rst``
+   * - 49
+     - before c7d7467 (not landed as run)
+     - compact first outline (released channel shares) through global route, and a second candidate with the band 2.16 um south (stopped at the tree)
+     - +202.0 (global route)
+     - 0
+     - +8.1 FF
+     - 0
+     - n/a
+     - 36,891
+     - n/a
+     - ``r48_compact_release_1_6.rst``
+   * - 50
+     - before c7d7467 (not landed as run)
+     - compact first outline routed on the 850 MHz grid, full sign-off: 27 checks pass, ``ir`` fails (VDD 3.61%, VSS 3.29%)
+     - +194.8
+     - 0
+     - +7.4 FF
+     - 0
+     - 0
+     - 36,938
+     - 6,364
+     - ``r48_compact_release_1_6.rst``
+   * - 51
+     - before c7d7467 (not landed as run)
+     - grid variants laid on run 50's layout (``make grid_on_layout``): both 1 GHz measures needed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r48_compact_release_1_6.rst``
+   * - 52
+     - 92e6ffe (not landed as run)
+     - 1 GHz levels rebuilt on M8 2.0 um at 6.0 um; no M8 or M9 marker; clock spacing check on the released ECOs (1 GHz fails at 9 places)
+     - +76.3 (flow)
+     - 0
+     - +8.2 FF (flow)
+     - 0
+     - 0
+     - 37,233
+     - n/a
+     - ``r48_compact_release_1_6.rst``
+   * - 53
+     - before c7d7467 (not landed as run)
+     - compact grid with both measures: router faults at the west pins of columns 1 and 3, and the ``scan_en`` fan-out check
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 15 to 73
+     - n/a
+     - n/a
+     - ``r48_compact_release_1_6.rst``
+   * - 54
+     - before c7d7467 (not landed as run)
+     - six grid variants from the grid stage: all but one fail routing at the same pins
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 8 to 107
+     - n/a
+     - n/a
+     - ``r48_compact_release_1_6.rst``
+   * - 55
+     - c7d7467 (not landed as run)
+     - compact channel split 12/21/20/21/14: both levels routed clean, ECO passes over one spare; trial sign-off: all checks but ``record`` pass
+     - +187.0, +187.1
+     - 0
+     - +8.1, +7.3 FF
+     - 0
+     - 0
+     - 37,342
+     - 6,411
+     - ``r48_compact_release_1_6.rst``
+   * - 56
+     - c7d7467 (not landed as run)
+     - trial sign-off of both 1 GHz levels: SIGNOFF PASS, drop VDD 2.79%
+     - +78.5, +76.6
+     - 0
+     - +5.9, +4.4 FF
+     - 0
+     - 0
+     - 37,233
+     - n/a
+     - ``r48_compact_release_1_6.rst``
+   * - 57
+     - c7d7467 (not landed as run)
+     - ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS at all six levels, recorded; sign-off waves of three bases and three packed-write revisions, 27 and 23 min
+     - +194.2, +193.7, +78.5, +76.6, +187.0, +187.1
+     - 0
+     - +6.1, +6.1, +5.9, +4.4, +8.1, +7.3 FF
+     - 0
+     - 0 (DRC 0)
+     - 36,534, 37,233, 37,342
+     - 6,296, 6,405, 6,411
+     - ``r48_compact_release_1_6.rst``
+   * - 58
+     - 757964d (not landed as run)
+     - CI in a fresh clone with an empty home folder: 27 checks (compact placement, function, feed points and early sign-off, the compact packed-write function, clock spacing and marker cases new), 17 min 28 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r48_compact_release_1_6.rst``
+   * - 59
+     - 757964d (not landed as run)
+     - release 1.6: ``make release`` from a fresh clone, 100 min 16 s, every stage of six levels rebuilt, SIGNOFF PASS with ``--release`` for each, own checks on the six final layouts, hand-off views of all six built and checked; final DEFs byte for byte run 57's
+     - +194.2, +193.7, +78.5, +76.6, +187.0, +187.1
+     - 0
+     - +6.1, +6.1, +5.9, +4.4, +8.1, +7.3 FF
+     - 0
+     - 0 (DRC 0)
+     - 36,534, 37,233, 37,342
+     - 6,296, 6,405, 6,411
+     - ``r48_compact_release_1_6.rst``
+   * - 60
+     - 757964d
+     - release 1.6 again from the landed commits: ``make release`` from a fresh clone, 218 min 46 s, every stage of six levels rebuilt, SIGNOFF PASS with ``--release`` for each, own checks on the six final layouts, hand-off views of all six built and checked; final DEFs byte for byte run 57's
+     - +194.2, +193.7, +78.5, +76.6, +187.0, +187.1
+     - 0
+     - +6.1, +6.1, +5.9, +4.4, +8.1, +7.3 FF
+     - 0
+     - 0 (DRC 0)
+     - 36,534, 37,233, 37,342
+     - 6,296, 6,405, 6,411
+     - ``r48_compact_release_1_6.rst``
+   * - 61
+     - 757964d
+     - CI in a fresh clone with an empty home folder beside run 60's hand-off views: 27 checks, 41 min 24 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r48_compact_release_1_6.rst``
+   * - 62
+     - 757964d
+     - CI in a fresh clone on a quiet machine, checks one after another: 27 checks, 27 min 19 s, over CI's 20 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r48_compact_release_1_6.rst``
+   * - 63
+     - 7b0d3b3
+     - CI in a fresh clone, checks in four chains side by side: 27 checks, 16 min 10 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r48_compact_release_1_6.rst``
