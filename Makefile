@@ -13,6 +13,12 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SDC_FILES := constraints/tarweed_rf.sdc constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 FLOW_COMMON := flow/config.tcl flow/setup.tcl tools/layout_hooks.tcl
 
+# The 1 GHz packed-write scratch route also keeps the clock rule's spacing from the macro clock tree,
+# which the base draws without a rule (flow/cts.tcl builds it by hand). A new wire on the track beside
+# its trunk cost that revision 1.5 ps of hold at the macros of column 3 in release 1.6. The 850 MHz and
+# compact packed-write layouts stay as released, without it.
+MACRO_CLOCK_SPACING := --clock-rule CTS_NDR_0 --clock-net 'macro_clock*'
+
 # Speed grade and outline. GRADE=fast builds the 1 GHz grade of the base revision from the same RTL, in
 # build/fast, with the grade's mode constraints and its settings in flow/grade_fast.tcl. GRADE=compact
 # builds the compact derivative, the 850 MHz netlist in the smaller outline of flow/grade_compact.tcl,
@@ -29,6 +35,7 @@ SDC_FILES += constraints/fast/func.sdc constraints/fast/shift.sdc constraints/fa
 FLOW_COMMON += flow/grade_fast.tcl
 export FLOW_GRADE := fast
 LEVEL := $(DESIGN)_fast
+ECO_CLOCK_SPACING := $(MACRO_CLOCK_SPACING)
 else ifeq ($(GRADE),compact)
 GRADE_BUILD := $(BUILD)/compact
 PNR := $(GRADE_BUILD)/pnr
@@ -231,7 +238,9 @@ $(ECO_PNR)/eco_patched.def $(ECO_PNR)/eco_nets.txt &: $(ECO_PNR)/eco.stamp
 
 $(ECO_PNR)/route.stamp: $(ECO_PNR)/eco_patched.def $(ECO_PNR)/eco_nets.txt scripts/splice_routes.py flow/eco_route.tcl \
 		scripts/check_clock_spacing.py $(FLOW_COMMON) FORCE
-	$(stamp)
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo "clock spacing: $(ECO_CLOCK_SPACING)"; } > $@.$$$$ \
+		&& if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 # Where the scratch route leaves violations at a spare's pins, the ECO is made again with that spare
 # passed over, at most twice.
@@ -239,7 +248,7 @@ $(ECO_PNR)/final.def: $(ECO_PNR)/route.stamp
 	@for attempt in 1 2 3; do \
 		rm -f $(ECO_PNR)/eco_route_avoid.txt; \
 		python3 scripts/splice_routes.py hold --lef $(TECH_LEF) --nets $(ECO_PNR)/eco_nets.txt \
-			--def $(ECO_PNR)/eco_patched.def -o $(ECO_PNR)/eco_held.def || exit 1; \
+			--def $(ECO_PNR)/eco_patched.def -o $(ECO_PNR)/eco_held.def $(ECO_CLOCK_SPACING) || exit 1; \
 		if $(call layout_at,flow/eco_route.tcl,$(ECO_PNR),$(ECO_SYN)/synth.v); then break; fi; \
 		test $$attempt -lt 3 && test -s $(ECO_PNR)/eco_route_avoid.txt || exit 1; \
 		echo "attempt $$attempt: passing over $$(cat $(ECO_PNR)/eco_route_avoid.txt | tr '\n' ' ')"; \
@@ -248,7 +257,7 @@ $(ECO_PNR)/final.def: $(ECO_PNR)/route.stamp
 	done
 	python3 scripts/splice_routes.py splice --lef $(TECH_LEF) --nets $(ECO_PNR)/eco_nets.txt \
 		--patched $(ECO_PNR)/eco_patched.def --routed $(ECO_PNR)/eco_routed.def -o $@.new
-	python3 scripts/check_clock_spacing.py --def $@.new --lef $(TECH_LEF) --nets $(ECO_PNR)/eco_nets.txt \
+	python3 scripts/check_clock_spacing.py --def $@.new --lef $(TECH_LEF) --nets $(ECO_PNR)/eco_nets.txt $(ECO_CLOCK_SPACING) \
 		> $(ECO_PNR)/reports/clock_spacing.txt || { cat $(ECO_PNR)/reports/clock_spacing.txt; exit 1; }
 	@tail -1 $(ECO_PNR)/reports/clock_spacing.txt
 	mv $@.new $@
@@ -458,8 +467,15 @@ own_checks:
 	python3 scripts/check_feed_points $(FAST_PNR)/feed_points.toml signoff/$(DESIGN)_1ghz.toml || failed=1; \
 	python3 scripts/check_feed_points $(COMPACT_PNR)/feed_points.toml signoff/$(DESIGN)_compact_grid.toml || failed=1; \
 	for pnr in $(BASE_ECO_PNR) $(FAST_ECO_PNR) $(COMPACT_ECO_PNR); do \
-		spacing=$$(python3 scripts/check_clock_spacing.py --def $$pnr/final.def --lef $(TECH_LEF) --nets $$pnr/eco_nets.txt) \
+		if [ $$pnr = $(FAST_ECO_PNR) ]; then set -- $(MACRO_CLOCK_SPACING); else set --; fi; \
+		spacing=$$(python3 scripts/check_clock_spacing.py --def $$pnr/final.def --lef $(TECH_LEF) --nets $$pnr/eco_nets.txt "$$@") \
 			|| failed=1; echo "$$pnr: $$(echo "$$spacing" | tail -1)"; \
+	done; \
+	for pnr in $(BASE_ECO_PNR) $(COMPACT_ECO_PNR); do \
+		python3 scripts/check_clock_spacing.py --def $$pnr/final.def --lef $(TECH_LEF) --nets $$pnr/eco_nets.txt \
+			$(MACRO_CLOCK_SPACING) > $$pnr/reports/macro_clock_spacing.txt; \
+		test $$? -le 1 || failed=1; \
+		echo "$$pnr: listed miss, as released: $$(grep -c '^FAIL' $$pnr/reports/macro_clock_spacing.txt) shapes within the clock rule's spacing of the macro clock tree"; \
 	done; \
 	python3 scripts/check_clocking --def $(PNR)/final.def --label base --tree-built --jobs $(SIGNOFF_JOBS) \
 		--run $(BUILD)/clocking/base || failed=1; \

@@ -102,11 +102,11 @@ tarweed_rf_fast_eco,die_aspect_ratio,1.18694
 tarweed_rf_fast_eco,energy_per_cycle_pj,144.249
 tarweed_rf_fast_eco,excepted_endpoints,1710
 tarweed_rf_fast_eco,exceptions,9
-tarweed_rf_fast_eco,hold_slack_ns,0.004387
+tarweed_rf_fast_eco,hold_slack_ns,0.005837
 tarweed_rf_fast_eco,max_delays_ns,1
 tarweed_rf_fast_eco,period_ns,1
 tarweed_rf_fast_eco,power_mw,144.249
-tarweed_rf_fast_eco,setup_slack_ns,0.076638
+tarweed_rf_fast_eco,setup_slack_ns,0.07586
 tarweed_rf_fast_eco,synth_cells,30546
 tarweed_rf_fast_eco,timed_endpoints,52820
 tarweed_rf_fast_eco,vector_ops_per_ns,1

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Changed nets of an ECO must keep each non-default rule's spacing to the wiring drawn with it.
 
-TAPER pieces keep the default rule and are left out. Exit 1 lists violations, and 2 means the input
+TAPER pieces keep the default rule and are left out. With --clock-rule, the clock nets named by
+--clock-net, which were drawn without a rule, are held to that rule's spacing too. Exit 1 lists violations, and 2 means the input
 could not be read, so nothing was checked.
 """
 import argparse
+import fnmatch
 import itertools
 import math
 import re
@@ -179,6 +181,7 @@ class Design:
         self.vias = {}
         self.rules = {}
         self.nets_seen = 0
+        self.clock_nets = set()
 
     def dbu(self, microns):
         value = microns * self.units
@@ -325,7 +328,7 @@ def segment(layer, rule, start, end, design, name):
 
 # Whole DEF
 
-def read_design(path, lefs, changed):
+def read_design(path, lefs, changed, clock_rule=None, clock_nets=()):
     design = Design(path, lefs)
     changed_shapes = {}
     rule_shapes = []
@@ -353,7 +356,11 @@ def read_design(path, lefs, changed):
                 else:
                     design.nets_seen += 1
                     name = text.split(None, 2)[1]
-                    if name not in changed and 'NONDEFAULTRULE' not in text:
+                    unruled_clock = any(fnmatch.fnmatchcase(name, pattern) for pattern in clock_nets)
+                    if unruled_clock and ('NONDEFAULTRULE' in text or re.search(r'\+\s+USE\s+CLOCK\b', text) is None):
+                        raise Unreadable(f'{path}: net {name} is named by --clock-net but is no clock net drawn '
+                                         'without a rule')
+                    if name not in changed and 'NONDEFAULTRULE' not in text and not unruled_clock:
                         continue
                     words = TOKEN.findall(text)
                     if words.count(';') != 1 or words[-1] != ';':
@@ -363,6 +370,12 @@ def read_design(path, lefs, changed):
                         if name in changed_shapes:
                             raise Unreadable(f'{path}: net {name} appears twice')
                         changed_shapes[name] = shapes
+                    if unruled_clock and name not in changed:
+                        if clock_rule not in design.rules:
+                            raise Unreadable(f'{path}: clock rule {clock_rule} is not among the NONDEFAULTRULES')
+                        # A clock net drawn without a rule is held to the clock rule's spacing
+                        shapes = [(layer, clock_rule, *box) for layer, _, *box in shapes]
+                        design.clock_nets.add(name)
                     for layer, shape_rule, x1, y1, x2, y2 in shapes:
                         if shape_rule is None:
                             continue
@@ -372,6 +385,8 @@ def read_design(path, lefs, changed):
                             rule_nets.add(name)
     if design.units is None:
         raise Unreadable(f'{path}: no UNITS DISTANCE MICRONS')
+    if clock_nets and not design.clock_nets:
+        raise Unreadable(f'{path}: no net matches --clock-net {" ".join(clock_nets)}')
     if not design.nets_seen:
         raise Unreadable(f'{path}: no NETS section')
     return design, changed_shapes, rule_shapes, rule_nets
@@ -400,7 +415,10 @@ def check(arguments):
     if not changed:
         raise Unreadable(f'{arguments.nets} names no net')
 
-    design, changed_shapes, rule_shapes, rule_nets = read_design(arguments.design, arguments.lef, set(changed))
+    if bool(arguments.clock_rule) != bool(arguments.clock_net):
+        raise Unreadable('--clock-rule and --clock-net go together')
+    design, changed_shapes, rule_shapes, rule_nets = read_design(arguments.design, arguments.lef, set(changed),
+                                                                 arguments.clock_rule, arguments.clock_net)
     missing = [name for name in changed if name not in changed_shapes]
     if missing:
         raise Unreadable('changed nets not among the NETS: ' + ' '.join(missing))
@@ -445,7 +463,8 @@ def check(arguments):
 
     units = design.units
     print(f'checked {len(changed)} changed nets, {shape_count} shapes, against {len(rule_shapes)} '
-          f'shapes of {len(rule_nets)} nets drawn with a non-default rule')
+          f'shapes of {len(rule_nets)} nets drawn with a non-default rule'
+          + (f', {len(design.clock_nets)} of them held to {arguments.clock_rule}' if arguments.clock_rule else ''))
     for layer in sorted(design.widths, key=list(design.widths).index):
         if layer in smallest:
             distance, name, other, (x, y) = smallest[layer]
@@ -468,6 +487,9 @@ def main():
     parser.add_argument('--def', dest='design', required=True, help='routed DEF, such as final.def')
     parser.add_argument('--lef', action='append', required=True, help='technology LEF (repeat for more)')
     parser.add_argument('--nets', required=True, help='changed nets, one a line')
+    parser.add_argument('--clock-rule', help='non-default rule whose spacing the clock nets of --clock-net keep')
+    parser.add_argument('--clock-net', action='append', default=[], metavar='PATTERN',
+                        help='clock nets drawn without a rule that keep the spacing of --clock-rule (glob, repeat)')
     arguments = parser.parse_args()
     try:
         return check(arguments)

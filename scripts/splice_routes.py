@@ -3,11 +3,14 @@
 
 hold writes a DEF for a scratch routing session, in which every net but the changed ones is a
 special net with exactly its old shapes, so the router cannot move it. Beside it (NAME_ndr.txt) go
-the held shapes that were drawn with a non-default rule, whose spacing the session keeps. splice
+the held shapes that were drawn with a non-default rule, whose spacing the session keeps, and with
+--clock-rule those of the held clock nets named by --clock-net that were drawn without a rule, listed
+under that rule. splice
 takes the changed nets' routing from the routed scratch DEF into the patched DEF and checks that
 nothing else moved.
 """
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -504,6 +507,11 @@ def hold(arguments):
     kept = []
     spaced = []
     spaced_nets = 0
+    unruled_clocks = []
+    if bool(arguments.clock_rule) != bool(arguments.clock_net):
+        raise Unhandled('--clock-rule and --clock-net go together')
+    if arguments.clock_rule and arguments.clock_rule not in tech.rules:
+        raise Unhandled(f'clock rule {arguments.clock_rule} is not among the NONDEFAULTRULES')
     for name, start, end, words in statements:
         net = Net(words)
         if name in changed:
@@ -516,8 +524,17 @@ def hold(arguments):
         style = net.routing[0][0] if net.routing else 'ROUTED'
         held.append(special_text(net, shapes, style))
         lines = [rule_shape_text(name, rule, shape) for shape, rule in zip(shapes, rules) if rule is not None]
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.clock_net):
+            # A clock tree built by hand has no rule; its nets keep the clock rule's spacing all the same
+            if ['USE', 'CLOCK'] not in net.options or net.rule is not None:
+                raise Unhandled(f'net {name} is named by --clock-net but is no clock net drawn without a rule')
+            lines = [rule_shape_text(name, arguments.clock_rule, shape) for shape in shapes]
+            unruled_clocks.append(name)
         spaced += lines
         spaced_nets += bool(lines)
+
+    if arguments.clock_rule and not unruled_clocks:
+        raise Unhandled(f'no held net matches --clock-net {" ".join(arguments.clock_net)}')
 
     special = design.section('SPECIALNETS')
     nets_head, nets_start, nets_stop = design.section('NETS')
@@ -558,6 +575,9 @@ def hold(arguments):
         result.write(''.join(out))
     print(f'held {len(held)} nets as special nets, left {len(kept)} to route, in {arguments.output}')
     print(f'{len(spaced)} shapes of {spaced_nets} held nets keep a non-default rule, in {rule_shapes}')
+    if arguments.clock_rule:
+        print(f'{len(unruled_clocks)} held clock nets without a rule keep the spacing of {arguments.clock_rule}: '
+              f'{" ".join(unruled_clocks)}')
     return 0
 
 
@@ -714,6 +734,10 @@ def main():
     hold_parser.add_argument('--nets', required=True, help='changed nets, one a line')
     hold_parser.add_argument('--def', dest='design', required=True, help='patched DEF')
     hold_parser.add_argument('-o', '--output', required=True, help='held DEF; the rule list goes beside it')
+    hold_parser.add_argument('--clock-rule', help='non-default rule whose spacing the clock nets of --clock-net keep')
+    hold_parser.add_argument('--clock-net', action='append', default=[], metavar='PATTERN',
+                             help='held clock nets drawn without a rule that keep the spacing of --clock-rule '
+                             '(glob, repeat for more)')
     splice_parser = commands.add_parser('splice', help='take the changed nets\' routes into the patched DEF')
     splice_parser.add_argument('--lef', action='append', required=True, help='technology LEF (repeat for more)')
     splice_parser.add_argument('--nets', required=True, help='changed nets, one a line')
