@@ -509,6 +509,7 @@ VIEW_OPTIONS := -j 2 HANDOFF_THREADS=2 HANDOFF_JOBS=3
 .PHONY: release release_views_base release_views_fast release_views_compact
 release: SIGNOFF_FLAGS = --release
 release: signoff
+	$(MAKE) --no-print-directory hold_compare
 	@failed=0; pids=; \
 	for stream in base fast compact; do \
 		$(MAKE) --no-print-directory release_views_$$stream > $(BUILD)/release_views_$$stream.log 2>&1 & pids="$$pids $$!"; \
@@ -544,6 +545,19 @@ release_views_compact:
 	$(MAKE) shift_links GRADE=compact LINKS_PNR=$(COMPACT_ECO_PNR) LINKS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_compact_eco
 	$(MAKE) change_paths GRADE=compact
 	$(MAKE) change_paths GRADE=compact PATHS_PNR=$(COMPACT_ECO_PNR) PATHS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_compact_eco
+
+# The worst FF hold ends of each packed-write level beside the same ends of its base, from the sign-off
+# runs' timing tables, so that a loss on an unchanged net shows at every level (build/hold_compare.txt)
+.PHONY: hold_compare
+hold_compare:
+	@failed=0; \
+	for pair in "$(DESIGN) 850 MHz" "$(DESIGN)_fast 1 GHz" "$(DESIGN)_compact compact"; do \
+		set -- $$pair; level=$$1; shift; \
+		python3 scripts/hold_compare.py --base $(BUILD)/signoff/$$level/timing/func/FF/sta.tsv \
+			--revision $(BUILD)/signoff/$${level}_eco/timing/func/FF/sta.tsv --label "$$*, functional mode, FF" \
+			|| failed=1; \
+	done > $(BUILD)/hold_compare.txt; \
+	cat $(BUILD)/hold_compare.txt; test $$failed -eq 0
 
 # The integration notes' release tables (pin order, macro power) from the base's final layout and its
 # sign-off power run, and the hand-off tables from the six levels' model checks; RELEASE_SOURCE names
