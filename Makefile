@@ -611,7 +611,11 @@ HANDOFF_JOBS ?= 6
 HANDOFF_RUN = $(HANDOFF_OUT)/run
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_BLOCK = $(addprefix $(HANDOFF_OUT)/$(DESIGN),.lef .spef .v)
-HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(DESIGN)_$(corner).lib)
+HANDOFF_FUNC_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(DESIGN)_func_$(corner).lib)
+HANDOFF_SHIFT_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(DESIGN)_shift_$(corner).lib)
+HANDOFF_PASS_LIBS = $(foreach pass,shift_raw shift_crossing,\
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUN)/$(pass)/$(DESIGN)_shift_$(corner).lib))
+HANDOFF_LIBS = $(HANDOFF_FUNC_LIBS) $(HANDOFF_SHIFT_LIBS)
 HANDOFF_SDCS = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(DESIGN)_$(mode)_$(corner).sdc))
 HANDOFF_COPIES = $(addprefix $(HANDOFF_OUT)/$(DESIGN),.gds)
 HANDOFF_TIMING = scripts/handoff_timing.tcl scripts/clock_reach.tcl flow/config.tcl
@@ -632,8 +636,8 @@ $(HANDOFF_BLOCK) &: $(HANDOFF_RUN)/inputs.stamp
 		$(call layout,flow/handoff.tcl) || { rm -f $(HANDOFF_BLOCK); exit 1; }
 	@cat $(PNR)/reports/handoff.txt
 
-# Hand-off constraints, one timer session a mode and corner on the netlist and parasitics. The
-# functional one also writes the constraints that the corner's model is made from.
+# Hand-off constraints, one timer session a mode and corner on the netlist and parasitics. Each also
+# writes the constraints that the mode's model at the corner is made from.
 $(HANDOFF_OUT)/$(DESIGN)_%.sdc: $(HANDOFF_OUT)/$(DESIGN).spef $(HANDOFF_OUT)/$(DESIGN).v scripts/handoff_constraints.tcl \
 		$(HANDOFF_TIMING) $(SDC_FILES)
 	@mkdir -p $(HANDOFF_RUN)
@@ -642,31 +646,81 @@ $(HANDOFF_OUT)/$(DESIGN)_%.sdc: $(HANDOFF_OUT)/$(DESIGN).spef $(HANDOFF_OUT)/$(D
 		|| { rm -f $@; tail -20 $(HANDOFF_RUN)/constraints_$*.log; exit 1; }
 	@grep '^latency' $(HANDOFF_RUN)/constraints_$*.log
 
-# One layout session for each corner's model
-$(HANDOFF_LIBS): private PNR_THREADS = $(HANDOFF_THREADS)
-$(HANDOFF_OUT)/$(DESIGN)_%.lib: private PNR = $(HANDOFF_RUN)/$*
-$(HANDOFF_OUT)/$(DESIGN)_%.lib: $(HANDOFF_OUT)/$(DESIGN)_func_%.sdc $(HANDOFF_RUN)/inputs.stamp
-	export HANDOFF_STEP=$* HANDOFF_PNR=$(HANDOFF_PNR) HANDOFF_OUT=$(HANDOFF_OUT); \
-		$(call layout,flow/handoff.tcl) || { rm -f $@; exit 1; }
+# One layout session for each model pass: the functional model of each corner, and for scan shift the
+# model as written and the crossing pass with ring_clk ideal, whose arcs of scan_en against ring_clk
+# replace the first's (scripts/merge_crossing_arcs.py). The file names the library.
+model_pass = export HANDOFF_STEP=model HANDOFF_CORNER=$(1) HANDOFF_MODEL_SDC=$(2) HANDOFF_MODEL=$@ \
+	HANDOFF_PNR=$(HANDOFF_PNR) HANDOFF_OUT=$(HANDOFF_OUT); mkdir -p $(dir $@); \
+	$(call layout,flow/handoff.tcl) || { rm -f $@; exit 1; }
+.SECONDARY: $(HANDOFF_PASS_LIBS)
+$(HANDOFF_FUNC_LIBS) $(HANDOFF_PASS_LIBS): private PNR_THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_OUT)/$(DESIGN)_func_%.lib: private PNR = $(HANDOFF_RUN)/func_$*
+$(HANDOFF_OUT)/$(DESIGN)_func_%.lib: $(HANDOFF_OUT)/$(DESIGN)_func_%.sdc $(HANDOFF_RUN)/inputs.stamp
+	$(call model_pass,$*,$(HANDOFF_RUN)/model_func_$*.sdc)
 	@cat $(PNR)/reports/handoff.txt
+$(HANDOFF_RUN)/shift_raw/$(DESIGN)_shift_%.lib: private PNR = $(HANDOFF_RUN)/shift_$*
+$(HANDOFF_RUN)/shift_raw/$(DESIGN)_shift_%.lib: $(HANDOFF_OUT)/$(DESIGN)_shift_%.sdc $(HANDOFF_RUN)/inputs.stamp
+	$(call model_pass,$*,$(HANDOFF_RUN)/model_shift_$*.sdc)
+	@cat $(PNR)/reports/handoff.txt
+$(HANDOFF_RUN)/shift_crossing/$(DESIGN)_shift_%.lib: private PNR = $(HANDOFF_RUN)/shift_crossing_$*
+$(HANDOFF_RUN)/shift_crossing/$(DESIGN)_shift_%.lib: $(HANDOFF_OUT)/$(DESIGN)_shift_%.sdc $(HANDOFF_RUN)/inputs.stamp
+	$(call model_pass,$*,$(HANDOFF_RUN)/model_shift_crossing_$*.sdc)
+	@cat $(PNR)/reports/handoff.txt
+$(HANDOFF_OUT)/$(DESIGN)_shift_%.lib: $(HANDOFF_RUN)/shift_raw/$(DESIGN)_shift_%.lib \
+		$(HANDOFF_RUN)/shift_crossing/$(DESIGN)_shift_%.lib scripts/merge_crossing_arcs.py
+	python3 scripts/merge_crossing_arcs.py --model $< --crossing $(word 2,$^) -o $@.new
+	@mv $@.new $@
 
 $(HANDOFF_COPIES): $(HANDOFF_OUT)/$(DESIGN).%: $(HANDOFF_RUN)/inputs.stamp
 	cp $(HANDOFF_PNR)/final.$* $@.new
 	@test -s $@.new || { echo "$(HANDOFF_PNR)/final.$* is empty"; exit 1; }
 	@mv $@.new $@
 
-# Each model in a small top against the block, both modes at every corner. Then the same check on two
-# bad inputs, which must fail: the slow model at the fast corner, and a misspelled port.
+# Each mode's model in a small top against the block, both modes at every corner. Then the same check
+# on bad inputs, which must fail: the slow model at the fast corner, a functional model standing in for
+# the shift model, a misspelled port, scan_en held high in shift mode, and two that break the reset
+# rows' cause (rst_n bounded with clock latency, rst_n reaching a data pin in the netlist).
 MODEL_CHECK = python3 scripts/model_check.py --views $(HANDOFF_OUT) --revision $(HANDOFF_REVISION) --jobs $(HANDOFF_JOBS) \
 	--timer "$(HANDOFF_TIMER)" --listed doc/model_check_listed.csv
 $(HANDOFF_RUN)/model_check.log: $(HANDOFF_BLOCK) $(HANDOFF_LIBS) $(HANDOFF_SDCS) scripts/model_check.py scripts/check_model.tcl \
-		$(HANDOFF_TIMING) doc/model_check_listed.csv tests/cases/handoff_port_misspelled.sed tests/cases/handoff_scan_en_held.sed
+		$(HANDOFF_TIMING) doc/model_check_listed.csv tests/cases/handoff_port_misspelled.sed tests/cases/handoff_scan_en_held.sed \
+		tests/cases/handoff_reset_latency.sed tests/cases/handoff_reset_data_pin.sed
 	$(MODEL_CHECK) --run $(HANDOFF_RUN)/model_check --csv $(HANDOFF_RUN)/model_check.csv > $@.new 2>&1 \
 		|| { grep -E '^(FAIL|check)' $@.new; exit 1; }
 	@if $(MODEL_CHECK) --run $(HANDOFF_RUN)/model_check_bad --csv $(HANDOFF_RUN)/model_check_bad.csv --corners fast \
-		--modes func --model fast=$(HANDOFF_OUT)/$(DESIGN)_slow.lib > $(HANDOFF_RUN)/model_check_bad.log 2>&1; then \
+		--modes func --model func_fast=$(HANDOFF_OUT)/$(DESIGN)_func_slow.lib > $(HANDOFF_RUN)/model_check_bad.log 2>&1; then \
 		echo "FAIL: the model check passed the slow model at the fast corner"; exit 1; fi
 	@grep -m3 '^FAIL' $(HANDOFF_RUN)/model_check_bad.log | sed 's/^/bad input, slow model at the fast corner: /' >> $@.new
+	@if $(MODEL_CHECK) --run $(HANDOFF_RUN)/model_check_func_in_shift --csv $(HANDOFF_RUN)/model_check_func_in_shift.csv \
+		--corners slow --modes shift --model shift_slow=$(HANDOFF_OUT)/$(DESIGN)_func_slow.lib \
+		> $(HANDOFF_RUN)/model_check_func_in_shift.log 2>&1; then \
+		echo "FAIL: the model check passed a functional model in shift mode"; exit 1; fi
+	@grep -q '^FAIL: shift slow scan_enable ' $(HANDOFF_RUN)/model_check_func_in_shift.log \
+		|| { echo "FAIL: the model check failed the functional model in shift mode, but not at scan_en"; exit 1; }
+	@grep '^FAIL: shift slow scan_enable ' $(HANDOFF_RUN)/model_check_func_in_shift.log \
+		| sed 's/^/bad input, functional model in shift mode: /' >> $@.new
+	sed -f tests/cases/handoff_reset_latency.sed $(HANDOFF_OUT)/$(DESIGN)_func_fast.sdc > $(HANDOFF_RUN)/reset_latency.sdc
+	@! cmp -s $(HANDOFF_RUN)/reset_latency.sdc $(HANDOFF_OUT)/$(DESIGN)_func_fast.sdc || { echo "FAIL: the reset latency case changed nothing"; exit 1; }
+	@if $(MODEL_CHECK) --run $(HANDOFF_RUN)/model_check_reset_latency --csv $(HANDOFF_RUN)/model_check_reset_latency.csv \
+		--corners fast --modes func --sdc func_fast=$(HANDOFF_RUN)/reset_latency.sdc > $(HANDOFF_RUN)/model_check_reset_latency.log 2>&1; \
+		then echo "FAIL: the model check kept the reset rows listed with rst_n bounded with clock latency"; exit 1; fi
+	@grep '^FAIL: reset cause: ' $(HANDOFF_RUN)/model_check_reset_latency.log | sed 's/^/bad input, rst_n bounded with latency: /' >> $@.new
+	@grep -q '^FAIL: reset cause: ' $(HANDOFF_RUN)/model_check_reset_latency.log \
+		|| { echo "FAIL: the model check failed rst_n bounded with latency, but not at the reset rows' cause"; exit 1; }
+	rm -rf $(HANDOFF_RUN)/reset_data_pin && mkdir -p $(HANDOFF_RUN)/reset_data_pin
+	for view in $(HANDOFF_OUT)/*.lib $(HANDOFF_OUT)/*.sdc $(HANDOFF_OUT)/*.spef $(HANDOFF_OUT)/*.lef; do \
+		ln -s $$(realpath $$view) $(HANDOFF_RUN)/reset_data_pin/; done
+	ln -s $$(realpath $(HANDOFF_RUN)) $(HANDOFF_RUN)/reset_data_pin/run
+	sed -f tests/cases/handoff_reset_data_pin.sed $(HANDOFF_OUT)/$(DESIGN).v > $(HANDOFF_RUN)/reset_data_pin/$(DESIGN).v
+	@! cmp -s $(HANDOFF_RUN)/reset_data_pin/$(DESIGN).v $(HANDOFF_OUT)/$(DESIGN).v || { echo "FAIL: the reset data pin case changed nothing"; exit 1; }
+	@if python3 scripts/model_check.py --views $(HANDOFF_RUN)/reset_data_pin --revision $(HANDOFF_REVISION) --jobs $(HANDOFF_JOBS) \
+		--timer "$(HANDOFF_TIMER)" --listed doc/model_check_listed.csv --run $(HANDOFF_RUN)/model_check_reset_data_pin \
+		--csv $(HANDOFF_RUN)/model_check_reset_data_pin.csv --corners fast --modes func \
+		> $(HANDOFF_RUN)/model_check_reset_data_pin.log 2>&1; \
+		then echo "FAIL: the model check kept the reset rows listed with rst_n on a data pin"; exit 1; fi
+	@grep -q '^FAIL: reset cause: .*reaches u_core_reset_sync.meta.*/D$$' $(HANDOFF_RUN)/model_check_reset_data_pin.log \
+		|| { echo "FAIL: the model check failed rst_n on a data pin, but did not name the pin"; exit 1; }
+	@grep '^FAIL: reset cause: ' $(HANDOFF_RUN)/model_check_reset_data_pin.log | sed 's/^/bad input, rst_n on a data pin: /' >> $@.new
 	sed -f tests/cases/handoff_port_misspelled.sed $(HANDOFF_OUT)/$(DESIGN)_func_fast.sdc > $(HANDOFF_RUN)/misspelled.sdc
 	@! cmp -s $(HANDOFF_RUN)/misspelled.sdc $(HANDOFF_OUT)/$(DESIGN)_func_fast.sdc || { echo "FAIL: the misspelled-port case changed nothing"; exit 1; }
 	@if $(MODEL_CHECK) --run $(HANDOFF_RUN)/model_check_misspelled --csv $(HANDOFF_RUN)/model_check_misspelled.csv \
@@ -711,12 +765,33 @@ endif
 	@mv $@.new $@
 	@cat $@
 
+# The views read back in a fresh session, and the same on a bad input that must fail: the functional
+# model at SS under the shift model's name, which lacks the scan_en arcs. The arc merge must fail on a
+# functional model as the crossing pass.
 $(HANDOFF_RUN)/check.log: $(HANDOFF_BLOCK) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_COPIES) scripts/check_handoff.tcl \
-		$(HANDOFF_RUN)/model_check.log $(HANDOFF_RUN)/abstract_pins.log
+		$(HANDOFF_RUN)/model_check.log $(HANDOFF_RUN)/abstract_pins.log tests/cases/handoff_func_as_shift.sed \
+		scripts/merge_crossing_arcs.py $(HANDOFF_RUN)/shift_raw/$(DESIGN)_shift_slow.lib
 	HANDOFF_OUT=$(HANDOFF_OUT) openroad -exit -no_splash -threads 1 scripts/check_handoff.tcl > $@.new 2>&1 \
 		|| { grep -E '^(FAIL|Error|\[ERROR)' $@.new; exit 1; }
+	rm -rf $(HANDOFF_RUN)/func_as_shift && mkdir -p $(HANDOFF_RUN)/func_as_shift
+	for view in $(HANDOFF_OUT)/*.lib $(HANDOFF_OUT)/*.lef $(HANDOFF_OUT)/*.v; do \
+		ln -s $$(realpath $$view) $(HANDOFF_RUN)/func_as_shift/; done
+	rm $(HANDOFF_RUN)/func_as_shift/$(DESIGN)_shift_slow.lib
+	sed -f tests/cases/handoff_func_as_shift.sed $(HANDOFF_OUT)/$(DESIGN)_func_slow.lib > $(HANDOFF_RUN)/func_as_shift/$(DESIGN)_shift_slow.lib
+	@! cmp -s $(HANDOFF_RUN)/func_as_shift/$(DESIGN)_shift_slow.lib $(HANDOFF_OUT)/$(DESIGN)_func_slow.lib \
+		|| { echo "FAIL: the functional-as-shift case changed nothing"; exit 1; }
+	@if HANDOFF_OUT=$(HANDOFF_RUN)/func_as_shift openroad -exit -no_splash -threads 1 scripts/check_handoff.tcl \
+		> $(HANDOFF_RUN)/check_func_as_shift.log 2>&1; then echo "FAIL: the view check passed a functional model as the shift model"; exit 1; fi
+	@grep -q '^FAIL: tarweed_rf_shift_slow.lib has no scan en setup arc' $(HANDOFF_RUN)/check_func_as_shift.log \
+		|| { echo "FAIL: the view check failed the functional model as the shift model, but not at scan_en"; exit 1; }
+	@grep '^FAIL: tarweed_rf_shift_slow.lib' $(HANDOFF_RUN)/check_func_as_shift.log \
+		| sed 's/^/bad input, functional model as the shift model: /' >> $@.new
+	@if python3 scripts/merge_crossing_arcs.py --model $(HANDOFF_RUN)/shift_raw/$(DESIGN)_shift_slow.lib \
+		--crossing $(HANDOFF_OUT)/$(DESIGN)_func_slow.lib -o $(HANDOFF_RUN)/merge_func_crossing.lib \
+		> $(HANDOFF_RUN)/merge_func_crossing.log 2>&1; then echo "FAIL: the arc merge took a functional model's arcs"; exit 1; fi
+	@grep '^FAIL' $(HANDOFF_RUN)/merge_func_crossing.log | sed 's/^/bad input, functional model as the crossing pass: /' >> $@.new
 	@mv $@.new $@
-	@grep '^check' $@
+	@grep -E '^(check|bad input)' $@
 
 # Checks of every landing: the sign-off's function checks, the flow through placement, equivalence,
 # the early sign-off run, the floorplan case and the netlist simulations

@@ -1,4 +1,4 @@
-# Hand-off views of a routed layout: the block step, then one timing model a corner
+# Hand-off views of a routed layout: the block step, then one timing model a mode and corner
 
 source [file join [file dirname [info script]] config.tcl]
 set step $::env(HANDOFF_STEP)
@@ -10,9 +10,20 @@ set typical_libs [string map {_SS_ _TT_} $slow_libs]
 
 # Each timing model is written with its own corner alone. With several corners loaded, a fast
 # model can take the slow clock-to-output, which hides hold misses at the top.
-set corner [expr {$step eq "block" ? "slow" : $step}]
-if {$corner ni {slow typical fast}} {
+# A model step names its corner, its constraints and the model that it writes: HANDOFF_CORNER,
+# HANDOFF_MODEL_SDC and HANDOFF_MODEL (the library is named after the file).
+if {$step eq "block"} {
+  set corner slow
+} elseif {$step eq "model"} {
+  set corner $::env(HANDOFF_CORNER)
+  set model_sdc $::env(HANDOFF_MODEL_SDC)
+  set model $::env(HANDOFF_MODEL)
+} else {
   puts "FAIL: unknown hand-off step $step"
+  exit 1
+}
+if {$corner ni {slow typical fast}} {
+  puts "FAIL: unknown corner $corner"
   exit 1
 }
 set timing_corners [list $corner]
@@ -48,13 +59,14 @@ if {$step eq "block"} {
   exit
 }
 
-# Timing model, from the functional hand-off constraints without clock uncertainty and driving
-# cells. A driving cell on the clock port would count into every arc.
-set model_sdc $out_dir/run/model_$corner.sdc
+# Timing model, from one of the variants of the hand-off constraints that leave out the clock
+# uncertainty and the driving cells (a driving cell on the clock port would count into every arc):
+# the functional mode's with scan_en held low, scan shift's with scan_en free at the shift period, and
+# for scan_en's crossing into the ring domain the same with ring_clk ideal (scripts/handoff_constraints.tcl).
 if {![file exists $model_sdc]} { stage_fail $stage "$model_sdc is missing" }
 read_spef $spef
 read_sdc $model_sdc
 read_spef $spef
-stage_log $stage "slack at $corner: [slack_summary]"
-write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
-check_view $out_dir/${design}_$corner.lib
+stage_log $stage "slack with [file tail $model_sdc] at $corner: [slack_summary]"
+write_timing_model -library_name [file rootname [file tail $model]] -cell_name $design $model
+check_view $model

@@ -67,31 +67,52 @@ if {$master eq "NULL"} {
   }
 }
 
-# Timing models: both clocks with their clock-to-output arcs, and setup on issue_data
-foreach corner $corners {
-  read_liberty $views_dir/${design}_$corner.lib
-  set cell [lindex [get_lib_cells -quiet ${design}_$corner/$design] 0]
-  if {$cell eq ""} {
-    fail "${design}_$corner.lib holds no cell $design"
-    continue
+# Timing models, one a mode and corner: both clocks with their clock-to-output arcs and setup on
+# issue_data in each; in the shift models also the setup and hold of scan_en and scan_in and the
+# clock-to-output arcs of scan_out, which the functional models, written with scan_en held low, lack
+# at scan_en.
+foreach mode {func shift} {
+  foreach corner $corners {
+    set library ${design}_${mode}_$corner
+    read_liberty $views_dir/$library.lib
+    set cell [lindex [get_lib_cells -quiet $library/$design] 0]
+    if {$cell eq ""} {
+      fail "$library.lib holds no cell $design"
+      continue
+    }
+    set outputs {clk 0 ring_clk 0}
+    set counts {issue_setup 0 scan_en_setup 0 scan_en_hold 0 scan_in_setup 0 scan_in_hold 0 scan_out 0}
+    foreach arcs [$cell timing_arc_sets] {
+      set from [$arcs from]
+      if {$from eq "NULL"} continue
+      set from [$from name]
+      set to [[$arcs to] name]
+      set role [$arcs role]
+      if {$role eq "Reg Clk to Q" && [dict exists $outputs $from]} { dict incr outputs $from }
+      if {$role eq "Reg Clk to Q" && [string match {scan_out\[*\]} $to]} { dict incr counts scan_out }
+      if {$role eq "setup" && $from eq "clk" && [string match {issue_data\[*\]} $to]} { dict incr counts issue_setup }
+      foreach check {setup hold} {
+        if {$role ne $check} continue
+        if {$to eq "scan_en"} { dict incr counts scan_en_$check }
+        if {[string match {scan_in\[*\]} $to]} { dict incr counts scan_in_$check }
+      }
+    }
+    puts "check $library.lib: [llength [get_lib_pins $library/$design/*]] pins,\
+      clock-to-output arcs clk [dict get $outputs clk] ring_clk [dict get $outputs ring_clk],\
+      [join [lmap {key value} $counts { format "%s %d" [string map {_ " "} $key] $value }] {, }]"
+    dict for {clock count} $outputs {
+      if {![llength [get_lib_pins -quiet $library/$design/$clock]]} { fail "$library.lib has no pin $clock" }
+      if {!$count} { fail "$library.lib has no clock-to-output arc from $clock" }
+    }
+    if {![dict get $counts issue_setup]} { fail "$library.lib has no setup arc on issue_data" }
+    if {$mode eq "shift"} {
+      foreach key {scan_en_setup scan_en_hold scan_in_setup scan_in_hold scan_out} {
+        if {![dict get $counts $key]} { fail "$library.lib has no [string map {_ " "} $key] arc" }
+      }
+    } elseif {[dict get $counts scan_en_setup] || [dict get $counts scan_en_hold]} {
+      fail "$library.lib, a functional model, has an arc on scan_en"
+    }
   }
-  set outputs {clk 0 ring_clk 0}
-  set issue_setup 0
-  foreach arcs [$cell timing_arc_sets] {
-    set from [$arcs from]
-    if {$from eq "NULL"} continue
-    set from [$from name]
-    set to [$arcs to]
-    if {[$arcs role] eq "Reg Clk to Q" && [dict exists $outputs $from]} { dict incr outputs $from }
-    if {[$arcs role] eq "setup" && $from eq "clk" && [string match {issue_data\[*\]} [$to name]]} { incr issue_setup }
-  }
-  puts "check ${design}_$corner.lib: [llength [get_lib_pins ${design}_$corner/$design/*]] pins,\
-    clock-to-output arcs clk [dict get $outputs clk] ring_clk [dict get $outputs ring_clk], issue_data setup arcs $issue_setup"
-  dict for {clock count} $outputs {
-    if {![llength [get_lib_pins -quiet ${design}_$corner/$design/$clock]]} { fail "${design}_$corner.lib has no pin $clock" }
-    if {!$count} { fail "${design}_$corner.lib has no clock-to-output arc from $clock" }
-  }
-  if {!$issue_setup} { fail "${design}_$corner.lib has no setup arc on issue_data" }
 }
 
 if {$failures} {

@@ -65,6 +65,28 @@ if {$findings ne ""} { puts $findings }
 set misses [report_clock_reach $label]
 puts "clocking result: [expr {$misses ? "FAIL, $misses misses" : "pass"}]"
 
+# The reset rows of the model check are listed for a cause that this shows still holds: each reset
+# port reaches, through buffers only, the clear pins of its own synchroniser and nothing else.
+if {$label eq "flat"} {
+  set stray 0
+  foreach {port synchroniser} $reset_synchronisers {
+    set sinks [port_sinks $port]
+    set clears 0
+    foreach sink $sinks {
+      lassign $sink inst pin
+      if {[string match "${synchroniser}.*" $inst] && $pin in {RESETN SETN}} {
+        incr clears
+      } else {
+        puts "reset stray: $port reaches $inst/$pin"
+        incr stray
+      }
+    }
+    puts "reset reach $port: [llength $sinks] pins, $clears clear pins of $synchroniser"
+    if {!$clears} { incr stray }
+  }
+  puts "reset cause: [expr {$stray ? "FAIL, $stray pins outside the synchronisers' clear pins" : "pass"}]"
+}
+
 # The macro's typical-only view takes 10% at sign-off; this shows whether any port path passes a macro
 if {$label eq "flat"} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro_master]

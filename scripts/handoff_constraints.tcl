@@ -66,8 +66,17 @@ if {[lsearch -regexp $exceptions {reference_pin|at_mean_arrival|\$outside|\$mode
   error "the resets and crossings of constraints/tarweed_rf.sdc depend on the mode or a reference pin"
 }
 
-proc write_handoff_sdc {path with_boundary} {
-  global mode corner latency core_period budgets views design exceptions
+# The ring domain's register clock pins and their mean slew at this corner, for the crossing variant
+set ring_slews [lmap pin [all_registers -clock ring_clk -clock_pins] { get_property $pin slew_max_rise }]
+if {![llength $ring_slews]} { error "no register clock pin of ring_clk" }
+set ring_slew [format %.1f [expr {[::tcl::mathop::+ {*}$ring_slews] / double([llength $ring_slews])}]]
+puts "ring clock slew at the registers: mean $ring_slew ps over [llength $ring_slews] pins"
+
+# Variants: full (the hand-off file), model (no uncertainty, no driving cell) and crossing (the model
+# variant with ring_clk ideal at its registers' mean slew)
+proc write_handoff_sdc {path variant} {
+  global mode corner latency core_period budgets views design exceptions ring_slew
+  set with_boundary [expr {$variant eq "full"}]
   set out [open $path w]
   set mode_words [dict get {func "functional mode, scan_en held low" shift "scan shift, scan_en free"} $mode]
   puts $out "# Tarweed-RF hand-off constraints: $mode_words, $corner corner (ps, fF)"
@@ -82,11 +91,21 @@ proc write_handoff_sdc {path with_boundary} {
   if {!$with_boundary} {
     puts $out "# Timing model variant: no clock uncertainty and no driving cell, so that neither enters the arcs."
   }
+  if {$variant eq "crossing"} {
+    puts $out "# Crossing variant: ring_clk ideal, so that the arcs of scan_en against ring_clk carry no ring clock"
+    puts $out "# insertion, as the block bounds that crossing without clock latency. Only those arcs are taken."
+  }
 
   puts $out "\n# Clocks"
   puts $out "create_clock -name clk -period $core_period \[get_ports clk\]"
   puts $out "create_clock -name ring_clk -period 10000.0 \[get_ports ring_clk\]"
-  puts $out "set_propagated_clock \[all_clocks\]"
+  if {$variant eq "crossing"} {
+    puts $out "set_propagated_clock \[get_clocks clk\]"
+    puts $out "# the mean slew at the ring domain's register clock pins at this corner, for their setup times"
+    puts $out "set_clock_transition $ring_slew \[get_clocks ring_clk\]"
+  } else {
+    puts $out "set_propagated_clock \[all_clocks\]"
+  }
   if {$with_boundary} {
     puts $out "# The block's own uncertainty; a chip timing the block replaces it with its own."
     puts $out "set_clock_uncertainty -setup 35 \[all_clocks\]"
@@ -132,9 +151,11 @@ proc write_handoff_sdc {path with_boundary} {
   close $out
 }
 
-write_handoff_sdc $views/${design}_${mode}_$corner.sdc 1
-if {$mode eq "func"} {
-  file mkdir $views/run
-  write_handoff_sdc $views/run/model_$corner.sdc 0
+write_handoff_sdc $views/${design}_${mode}_$corner.sdc full
+# The variants that the mode's timing model at this corner is written from
+file mkdir $views/run
+write_handoff_sdc $views/run/model_${mode}_$corner.sdc model
+if {$mode eq "shift"} {
+  write_handoff_sdc $views/run/model_${mode}_crossing_$corner.sdc crossing
 }
 puts "written $views/${design}_${mode}_$corner.sdc"

@@ -8,7 +8,7 @@ import sys
 
 CORNERS = ('slow', 'typical', 'fast')
 GROUP_NAMES = {'issue': 'issue', 'ready': 'ready', 'operand': 'operand bus', 'writeback': 'writeback',
-               'scalar': 'scalar writeback', 'ring': 'ring', 'scan': 'scan', 'scan_enable': 'scan enable, no model arc',
+               'scalar': 'scalar writeback', 'ring': 'ring', 'scan': 'scan', 'scan_enable': 'scan enable',
                'reset': 'reset, block bound',
                'reset_input': 'reset, clocked input'}
 
@@ -62,13 +62,12 @@ def main():
         for group, label in GROUP_NAMES.items():
             for check in ('setup', 'hold'):
                 cells = [label if check == 'setup' else '', check]
-                cells += [signed(index[('func', corner, group, check)]['model_diff_ps']) for corner in CORNERS]
-                shift = [index[('shift', corner, group, check)]['model_diff_ps'] for corner in CORNERS]
-                values = [float(value) for value in shift if value not in ('none', 'missing')]
-                cells.append(signed(max(values, key=abs)) if values else 'n/a')
+                for mode in ('func', 'shift'):
+                    cells += [signed(index[(mode, corner, group, check)]['model_diff_ps']) for corner in CORNERS]
                 rows.append(cells)
-        out += [f'Model minus block, worst slack of each port group in ps, {name}', '',
-                table(['Port group', 'Check', 'SS', 'TT', 'FF', 'Shift, worst'], rows), '']
+        out += [f'Model minus block, worst slack of each port group in ps, {name}: the functional models in '
+                'functional mode, the shift models in shift mode', '',
+                table(['Port group', 'Check', 'Func SS', 'TT', 'FF', 'Shift SS', 'TT', 'FF'], rows), '']
 
         budget = [abs(float(row['budget_diff_ps'])) for row in checks if row['budget_diff_ps'] not in ('none', 'missing')]
         macro = [abs(float(row['macro_diff_ps'])) for row in checks if row['macro_diff_ps'] not in ('none', 'missing')]

@@ -34,6 +34,32 @@ set port_groups {
   reset        {rst_n ring_rst_n}
 }
 
+# Each reset port and the synchroniser whose clear pins it alone may reach
+set reset_synchronisers {rst_n u_core_reset_sync ring_rst_n u_ring_reset_sync}
+
+# Pins that a port's net reaches through buffers, as instance/pin with the cell's pin name
+proc port_sinks {port} {
+  set nets [get_nets $port]
+  set sinks {}
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[lsearch -exact $seen [get_full_name $net]] >= 0} continue
+    lappend seen [get_full_name $net]
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} continue
+      set inst [get_cells -of_objects $pin]
+      if {[string match {BUF*} [get_property $inst ref_name]]} {
+        foreach out [get_pins -of_objects $inst -filter "direction == output"] { lappend nets [get_nets -of_objects $out] }
+      } else {
+        lappend sinks [list [get_full_name $inst] [get_property $pin lib_pin_name]]
+      }
+    }
+  }
+  return $sinks
+}
+
 # Worst slack in ps of the paths from a group's inputs and to its outputs, or "none"
 proc group_slack {patterns side} {
   set ports [get_ports -quiet $patterns]

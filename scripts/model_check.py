@@ -27,11 +27,19 @@ def constraints(args, mode, corner):
     return args.sdc.get(f'{mode}_{corner}', os.path.join(args.views, f'tarweed_rf_{mode}_{corner}.sdc'))
 
 
-def without_reset_bounds(args, mode, corner, problems):
+def without_reset_bounds(args, mode, corner, problems, causes):
     lines = open(constraints(args, mode, corner)).read().splitlines(keepends=True)
     kept = [line for line in lines if not RESET_BOUNDS.match(line)]
-    if len(lines) - len(kept) != 4:
-        problems.append(f'{mode} {corner}: {len(lines) - len(kept)} reset bounds found in the constraints, not 4')
+    bounds = [line for line in lines if RESET_BOUNDS.match(line)]
+    if len(bounds) != 4:
+        problems.append(f'{mode} {corner}: {len(bounds)} reset bounds found in the constraints, not 4')
+    # Part of the reset rows' cause: each reset bounded without clock latency, and no hold relation
+    for port in ('rst_n', 'ring_rst_n'):
+        own = [line for line in bounds if f'[get_ports {port}]' in line]
+        if not any(line.startswith('set_max_delay ') and ' -ignore_clock_latency ' in line for line in own):
+            causes.append(f'{mode} {corner}: {port} is not bounded without clock latency')
+        if not any(line.startswith('set_false_path ') and ' -hold ' in line for line in own):
+            causes.append(f'{mode} {corner}: {port} keeps a hold relation')
     path = os.path.join(args.run, f'reset_input_{mode}_{corner}.sdc')
     with open(path, 'w') as out:
         out.writelines(kept)
@@ -53,10 +61,11 @@ def run_session(args, corner, mode, side, label, timer, model):
     return name, log, status
 
 
-def read_log(log, status, problems, checked=True):
+def read_log(log, status, problems, checked=True, causes=None):
     slacks = {}
     clean = None
     clocking = None
+    reset_cause = None
     for line in open(log):
         line = line.rstrip('\n')
         match = SLACK.match(line)
@@ -67,6 +76,10 @@ def read_log(log, status, problems, checked=True):
             clean = line == 'setup check: clean'
         elif line.startswith('clocking result: '):
             clocking = line == 'clocking result: pass'
+        elif line.startswith('reset cause: '):
+            reset_cause = line == 'reset cause: pass'
+        elif line.startswith('reset stray: ') and causes is not None:
+            causes.append(f'{os.path.basename(log)}: {line[len("reset stray: "):]}')
         elif line.startswith(('unreached ', 'unconstrained ', 'unclocked ')):
             problems.append(f'{os.path.basename(log)}: {line}')
         elif re.search(r'\[(WARNING|ERROR) |^Error', line) and not any(pattern.search(line) for pattern in EXPECTED):
@@ -81,6 +94,10 @@ def read_log(log, status, problems, checked=True):
         problems.append(f'{os.path.basename(log)}: no clock coverage line')
     elif checked and not clocking:
         problems.append(f'{os.path.basename(log)}: a clock pin without its clock edge, or an unconstrained endpoint')
+    if causes is not None and reset_cause is None:
+        problems.append(f'{os.path.basename(log)}: no reset cause line')
+    elif causes is not None and not reset_cause:
+        causes.append(f'{os.path.basename(log)}: the resets reach more than their synchronisers\' clear pins')
     return slacks
 
 
@@ -102,8 +119,8 @@ def main():
     parser.add_argument('--timer', required=True, help='command of the timer that the models come from')
     parser.add_argument('--signoff-timer', default='openroad -exit -no_splash -threads 1',
                         help='command of the sign-off timer, which reads the constraints back')
-    parser.add_argument('--model', action='append', default=[], metavar='CORNER=LIB',
-                        help='time another model at a corner, for the check of a bad input')
+    parser.add_argument('--model', action='append', default=[], metavar='MODE_CORNER=LIB',
+                        help='time another model in a mode at a corner, for the check of a bad input')
     parser.add_argument('--sdc', action='append', default=[], metavar='MODE_CORNER=SDC',
                         help='read other constraints, for the check of a bad input')
     parser.add_argument('--listed', help='CSV of differences listed with their cause')
@@ -113,10 +130,14 @@ def main():
     os.makedirs(args.run, exist_ok=True)
     args.sdc = dict(entry.split('=', 1) for entry in args.sdc)
 
-    models = {corner: os.path.join(args.views, f'tarweed_rf_{corner}.lib') for corner in args.corners}
+    # Each mode has its own model at each corner: tarweed_rf_MODE_CORNER.lib
+    models = {f'{mode}_{corner}': os.path.join(args.views, f'tarweed_rf_{mode}_{corner}.lib')
+              for mode in args.modes for corner in args.corners}
     for entry in args.model:
-        corner, path = entry.split('=', 1)
-        models[corner] = path
+        key, path = entry.split('=', 1)
+        if key not in models:
+            parser.error(f'--model {entry}: {key} is no mode and corner of this check')
+        models[key] = path
     listed = {}
     if args.listed:
         for row in csv.DictReader(open(args.listed)):
@@ -126,13 +147,15 @@ def main():
     # Sessions: the block and its model in the timer that wrote the model, the same with the resets
     # timed as inputs of their clocks, and the block with the hand-off constraints in the sign-off timer
     problems = []
+    causes = []
     jobs = []
     for corner in args.corners:
         for mode in args.modes:
-            without_reset_bounds(args, mode, corner, problems)
-            jobs += [(corner, mode, 'flat', 'flat', args.timer, None), (corner, mode, 'model', 'model', args.timer, models[corner]),
+            model = models[f'{mode}_{corner}']
+            without_reset_bounds(args, mode, corner, problems, causes)
+            jobs += [(corner, mode, 'flat', 'flat', args.timer, None), (corner, mode, 'model', 'model', args.timer, model),
                      (corner, mode, 'flat', 'reset_flat', args.timer, None),
-                     (corner, mode, 'model', 'reset_model', args.timer, models[corner]),
+                     (corner, mode, 'model', 'reset_model', args.timer, model),
                      (corner, mode, 'flat', 'handoff', args.signoff_timer, None)]
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         results = list(pool.map(lambda job: run_session(args, *job), jobs))
@@ -141,7 +164,8 @@ def main():
     for (corner, mode, side, label, timer, model), (name, log, status) in zip(jobs, results):
         # Every session, in either timer and either mode, must reach every check clock pin with its
         # clock edge and leave no endpoint unconstrained
-        found[(corner, mode, label)] = read_log(log, status, problems)
+        found[(corner, mode, label)] = read_log(log, status, problems,
+                                                causes=causes if label == 'flat' else None)
     for corner in args.corners:
         for mode in args.modes:
             log = os.path.join(args.views, 'run', f'constraints_{mode}_{corner}.log')
@@ -184,6 +208,10 @@ def main():
                     row['macro_diff_ps'] = difference(row['macro_ps'], row['flat_ps'])
                     bound = listed.get((args.revision, mode, corner, group, check),
                                        listed.get(('*', mode, corner, group, check), TOLERANCE_PS))
+                    if group in ('reset', 'reset_input') and bound != TOLERANCE_PS and causes:
+                        # The reset rows stay listed only while their cause holds
+                        failures.append(f'{mode} {corner} {group} {check}: listed, but its cause no longer holds')
+                        bound = TOLERANCE_PS
                     row['bound_ps'] = bound
                     model_diff = row['model_diff_ps']
                     if bound is None:
@@ -212,6 +240,9 @@ def main():
         bound_text = 'listed' if row['bound_ps'] is None else f'{row["bound_ps"]:.1f}'
         print(f'{row["mode"]:6} {row["corner"]:8} {row["group"]:10} {row["check"]:6} {values[0]:>9} {values[1]:>9} '
               f'{text:>7} {bound_text:>6}')
+    print(f'reset rows\' cause: {"holds" if not causes else "does not hold"}')
+    for line in causes:
+        print(f'FAIL: reset cause: {line}')
     for line in problems + failures:
         print(f'FAIL: {line}')
     compared = [abs(row['model_diff_ps']) for row in rows
@@ -219,8 +250,8 @@ def main():
     worst = max(compared, default=None)
     print(f'check model: {args.revision}, {len(compared)} of {len(rows)} group checks compared, worst difference '
           f'{"none" if worst is None else f"{worst:.2f} ps"}, {sum(row["bound_ps"] is None for row in rows)} listed, '
-          f'{len(problems) + len(failures)} failures')
-    return 1 if problems or failures or not rows else 0
+          f'{len(problems) + len(failures) + len(causes)} failures')
+    return 1 if problems or failures or causes or not rows else 0
 
 
 if __name__ == '__main__':
