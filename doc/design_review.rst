@@ -486,3 +486,29 @@ of the plan.
      - The sweep refines around the worst coarse offset and around the
        worst edge offset.
      - ``bump_offsets.txt`` of the compact grid (runs 49, 51)
+   * - 31
+     - The macro clock tree is built by hand and routed without the clock
+       rule, and the ECO's scratch route kept the rule's spacing only from
+       wiring drawn with it. Release 1.6's 1 GHz packed-write route put
+       ``scan_spare_wb_half_1`` on the M6 track beside ``macro_clock`` for
+       13.8 um (1.5 fF), and sign-off read +4.4 ps of hold at FF at column
+       3's macros, 1.5 ps under the base on nets that the change does not
+       touch.
+     - medium
+     - The 1 GHz packed-write route holds the macro clock nets to the clock
+       rule's spacing (``--clock-net``), and its check fails on a changed
+       net closer than that. The 850 MHz and compact packed-write layouts
+       stay as released and list what they have within that spacing.
+     - ``tests/run_clock_spacing_cases``, ``tests/run_splice_cases``, the
+       check in the ECO build and the own checks, ``make hold_compare``
+       (runs 64, 65)
+   * - 32
+     - The first shift-mode models read ``scan_en`` 54 to 81 ps better than
+       the block at setup: its worst paths cross into the ring domain, which
+       the block bounds without clock latency, and a model arc has the ring
+       clock's insertion delay in it.
+     - medium
+     - The arcs of ``scan_en`` against ``ring_clk`` come from a second
+       model pass with ``ring_clk`` ideal (``scripts/merge_crossing_arcs.py``).
+     - the model check in shift mode at every level and corner, and its bad
+       inputs (runs 66, 67)

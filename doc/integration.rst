@@ -28,11 +28,11 @@ View                               Contents and how it is made
 =================================  ================================================================
 ``tarweed_rf.lef``                 abstract from the final layout: outline, signal pins on their
                                    edges, VDD and VSS on the M9 straps, obstructions on M1 to M9
-``tarweed_rf_slow.lib``            timing model at SS (0.63 V, 100 C), written from the extracted
-                                   layout with the functional hand-off constraints, in a session
-                                   with only that corner loaded
-``tarweed_rf_typical.lib``         timing model at TT, made the same way
-``tarweed_rf_fast.lib``            timing model at FF, made the same way
+``tarweed_rf_func_<corner>.lib``   timing model of the functional mode at SS (0.63 V, 100 C), TT
+                                   and FF, written from the extracted layout with the functional
+                                   hand-off constraints, in a session with only that corner loaded
+``tarweed_rf_shift_<corner>.lib``  timing model of scan shift at each corner, written the same way
+                                   from the shift-mode hand-off constraints (``scan_en`` free)
 ``tarweed_rf_func_<corner>.sdc``   hand-off constraints of the functional mode at each corner
 ``tarweed_rf_shift_<corner>.sdc``  hand-off constraints of scan shift at each corner
 ``tarweed_rf.v``                   final netlist, without fill and tap cells
@@ -41,6 +41,11 @@ View                               Contents and how it is made
 ``tarweed_rf.gds``                 layout with the sixteen macros as references (see below)
 =================================  ================================================================
 
+Up to release 1.6 the functional models were named ``tarweed_rf_<corner>.lib``
+and there was no shift model. Since release 1.7 each model is named by its
+mode and corner, and a model goes with the hand-off constraints of the same
+mode and corner, which it was written from.
+
 The GDS holds each ``fakeregfile_128x64`` instance as a reference to an
 empty cell of that name, because the kit has no layout for the macro. The
 chip must merge the macro's own layout into those references.
@@ -48,7 +53,7 @@ chip must merge the macro's own layout into those references.
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written from the functional hand-off constraints with the
+Each model is written from the hand-off constraints of its mode with the
 clock uncertainty and the driving cells taken out, and with no derate. Its
 setup, hold and clock-to-output arcs are therefore all on the same footing:
 nominal delays of the extracted layout at the corner, with the clock
@@ -64,17 +69,23 @@ on the macros and without it, and no port group moves (see the tables below),
 so the chip adds nothing for it at the boundary. Inside the block it stays
 covered by the block's sign-off.
 
-Every port belongs to one clock, so no arc of a model crosses from ``clk`` to
-``ring_clk``. The ring ports are timed against ``ring_clk``, the scan ports of
-chain 7 against ``ring_clk`` and all other synchronous ports against ``clk``.
-The models are functional: they are written with ``scan_en`` held low by
-case analysis, so ``scan_en`` has no arc in them. Timed with the shift-mode
-constraints, they agree with the block for every other port group as they do
-in functional mode (the model check times both modes, and lists the
-``scan_en`` group in shift mode for want of an arc). In shift mode the chip
-leaves ``scan_en`` free and gives it the hand-off budget (below); its paths
-behind the pin, to the scan flops' and clock gates' SE pins, are the block's
-and are signed off within that budget.
+The ring ports and the scan ports of chain 7 are timed against ``ring_clk``
+and all other synchronous ports against ``clk``, so no arc of a port but
+``scan_en`` relates to both clocks. The functional models are written with
+``scan_en`` held low by case analysis, so ``scan_en`` has no arc in them.
+The shift models are written with ``scan_en`` free at the 10 ns shift period,
+so they hold the setup and hold arcs of ``scan_en`` and ``scan_in`` and the
+clock-to-output arcs of ``scan_out``, and every other port as the shift-mode
+constraints time it. ``scan_en`` reaches the scan flops and clock gates of
+both clocks, so its shift-model arcs relate to ``clk`` and to ``ring_clk``.
+The block bounds its paths into the ring domain as a crossing, by one
+functional period without clock latency; a model arc has the capture
+clock's insertion delay in it, which that bound leaves out. So the arcs of
+``scan_en`` against ``ring_clk`` come from a second pass of the model with
+``ring_clk`` ideal at the mean slew of its registers' clock pins, and hold
+the data path and the setup or hold time alone
+(``scripts/merge_crossing_arcs.py``). Timed with the block's bound, as the
+hand-off constraints write it, they give the block's slack.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -106,8 +117,8 @@ hand-off constraints carry against the pin like the other budgets. It is the
 block's own, as the specification sets none, and is smaller than the scan
 ports' 2.5 ns because ``scan_en`` also reaches the ring domain (chain 7 and
 the ring node's clock gates), where its paths keep the 1,176 ps crossing bound
-between the clocks: they have +201.9 ps at SS, the block's worst shift-mode
-setup (run 29). In functional mode ``scan_en`` stays held low.
+between the clocks: they have +219.1 ps at SS, the block's worst shift-mode
+setup (run 67). In functional mode ``scan_en`` stays held low.
 
 The specification counts each port budget from the mean clock arrival at the
 registers, and sign-off takes that arrival at the register nearest the mean.
@@ -120,6 +131,55 @@ are in the first table below and in each file's header. Read with the
 netlist and the parasitics, the hand-off constraints give every port group
 the slack that the sign-off constraints give it without derate, to within
 0.05 ps (run 27).
+
+Timing scan shift at the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip times each mode with that mode's model and constraints:
+
+==========  ==================================  ==================================  ==========================
+Mode        Model                               Constraints                         ``scan_en``
+==========  ==================================  ==================================  ==========================
+functional  ``tarweed_rf_func_<corner>.lib``    ``tarweed_rf_func_<corner>.sdc``    held low (case analysis)
+scan shift  ``tarweed_rf_shift_<corner>.lib``   ``tarweed_rf_shift_<corner>.sdc``   free, with its budget
+==========  ==================================  ==================================  ==========================
+
+A functional model timed in shift mode has no arc on ``scan_en``, so the
+chip would see that pin unconstrained; the model check fails it that way
+(section "Model check"). Scan shift and capture both run at the shift clock
+(100 MHz on ``clk`` and on ``ring_clk``), and the shift constraints time both,
+since ``scan_en`` is free: every scan flop's data and scan input, and
+``scan_en`` itself.
+
+``scan_en``. The block's shift-mode budget for ``scan_en`` is 500 ps after
+the clock at its reference register at 850 MHz, in both outlines, and 400 ps
+at 1 GHz. The hand-off constraints carry it as an input delay at the pin,
+with the reference register's late arrival added as for every budget. The
+chip meets it when its test controller's path brings ``scan_en`` to the pin
+within that budget; the block's side of it is signed off. Timed with the
+shift model and those constraints, ``scan_en`` reaches the ``clk`` scan
+flops and clock gates at the shift period, with about 8.9 ns to spare, and
+the ring domain (chain 7 and the ring node's clock gates) against the
+crossing bound of one functional period, which is the tight part:
++219.1 ps at SS at 850 MHz, +159.2 to +160.1 ps at 1 GHz and +205.7 to
++206.1 ps in the compact derivative, read the same by the shift models within
+0.7 ps (run 67). A chip that times its own ``scan_en`` path against the model
+applies the block's crossing bound to the arcs against ``ring_clk``, as the
+hand-off constraints write it, and not a clock group, which would drop them.
+
+``scan_in`` and ``scan_out``. Chains 0 to 6 shift on ``clk`` and chain 7 on
+``ring_clk``. Each scan input has 2.5 ns after the clock at the reference
+register of its chain's clock, and each scan output leaves 2.5 ns for the
+chip, at every level (the 1 GHz grade's shift clock is also 10 ns). The shift
+models carry the setup and hold of each ``scan_in`` and the clock-to-output of
+each ``scan_out`` against its chain's clock, so the chip times its scan
+routing between blocks on them directly. The two scan clocks are timed
+asynchronously by the block; a chain never crosses between them.
+
+Resets. In both modes the chip times each reset pin as an input of its clock
+against the models, or leaves it false; it does not apply the block's
+``-ignore_clock_latency`` bound to a model's reset arc (section "Clocks and
+resets"). The shift models carry the resets as the functional ones do.
 
 What the chip applies
 ~~~~~~~~~~~~~~~~~~~~~
@@ -389,14 +449,19 @@ Model check
 
 ``make handoff`` checks each revision's models in a small top that holds only
 the model, with every port wired to the pin of its name. For each corner and
-both modes, it times that top and the block's own netlist and parasitics with
-the same hand-off constraints, both in the layout tool that wrote the models,
-and compares the worst setup and hold slack of each port group. A group must
-agree within 3 ps. The resets are compared twice: with the block's own bound,
+both modes, it times that top, with the model of that mode, and the block's
+own netlist and parasitics with the same hand-off constraints, both in the
+layout tool that wrote the models, and compares the worst setup and hold
+slack of each port group. A group must agree within 3 ps, ``scan_en`` in
+shift mode too. The resets are compared twice: with the block's own bound,
 which is listed in ``doc/model_check_listed.csv`` with its cause (above) and
 shown but not bounded, and as inputs of their clocks, with those bounds left
 out of the constraints, where their setup is held to 3 ps like the other
-groups (their hold is listed, since the models have no removal arc). The same run reads each hand-off constraints file back with the
+groups (their hold is listed, since the models have no removal arc). The
+listing stands only while its cause holds: in the same run each reset must
+reach, through buffers, nothing but the clear pins of its own synchroniser,
+and its bound must ignore clock latency and drop the hold relation, or the
+reset rows fail. The same run reads each hand-off constraints file back with the
 netlist and parasitics in a fresh session of the layout tool and in one of
 the sign-off timer, and fails on an object that matches nothing, on an
 unconstrained port or endpoint, on a register, clock gate or macro clock pin
@@ -405,9 +470,13 @@ either mode), and on a group whose slack differs from the sign-off
 constraints' by more than 0.5 ps. It also checks every LEF pin against the
 final DEF's pin, on the same layer and to within one database unit. Each
 check is then run once on a bad input and must fail: the slow model timed at
-the fast corner, a misspelled port in the constraints, the shift-mode
-constraints at SS with ``scan_en`` held at 1 (the sign-off timer then reaches
-none of the 8,682 gated registers), and a LEF with one pin moved one track.
+the fast corner, the functional model timed in shift mode (no ``scan_en``
+arc), a misspelled port in the constraints, the shift-mode constraints at SS
+with ``scan_en`` held at 1 (the sign-off timer then reaches none of the 8,682
+gated registers), ``rst_n`` bounded with clock latency, ``rst_n`` wired to a
+data pin of its synchroniser in the netlist, the functional model under the
+shift model's name in the view check, a functional model as the crossing
+pass of the arc merge, and a LEF with one pin moved one track.
 
 The two timers also read some cells with conditional arcs differently (an
 ``AO32x1`` on a ring input takes 32.3 ps in the sign-off timer and 21.2 ps in
@@ -416,10 +485,10 @@ the layout tool), so the sign-off timer reads some port groups up to about
 that wrote them.
 
 The tables below are ``doc/handoff_tables.rst``, generated by
-``scripts/handoff_tables.py`` from the model checks of the three levels in the
+``scripts/handoff_tables.py`` from the model checks of the six levels in the
 release run (``make release_tables RELEASE_SOURCE=...``). A difference is
-the model's worst slack minus the block's. The shift column gives the
-difference with the largest magnitude over the three corners.
+the model's worst slack minus the block's, for the functional models in
+functional mode and for the shift models in shift mode.
 
 .. include:: handoff_tables.rst
 

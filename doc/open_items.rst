@@ -1,7 +1,7 @@
 Open items
 ==========
 
-Release 1.6 meets every check and locked limit of sign-off at its six
+Release 1.7 meets every check and locked limit of sign-off at its six
 levels: the base and packed-write revisions of the 850 MHz grade, the 1 GHz
 grade and the compact derivative. What stays open are margins that the block sets itself, costs of the
 spares and the metal-only change, limits of the kit's views and of the
@@ -27,9 +27,27 @@ in the 1 GHz grade (794 against 686), counted by ``make hold_report`` on the
 final layouts of release 1.4 rebuilt from its commit and of release 1.5
 (run 41). A chip that times the block flat may read a few picoseconds less
 again. On the legal M8 grid the 1 GHz base reads +5.9 ps and its packed-write
-revision +4.4 ps at FF (run 56), the latter under the block's own 5 ps target,
-at a macro's ``wdata_in[15]``, a net that the change does not touch. The
-compact levels read +8.1 and +7.3 ps.
+revision read +4.4 ps at FF in release 1.6 (run 56), under the block's own
+5 ps target, at a macro's ``wdata_in[15]``, a net that the change does not
+touch. The change's scratch route had put a scan net on the track beside the
+macro clock trunk, which slowed the clock of column 3's east macros. With the
+macro clock tree held to the clock rule's spacing the revision reads
++5.8 ps (run 65). The compact levels read +8.1 and +7.3 ps.
+
+Port hold slacks and the reference register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off counts the port budgets from the register nearest the mean clock
+arrival, and a packed-write level's netlist differs from its base's, so
+sign-off may pick another reference register there. At 1 GHz it picks
+``u_scalar_file.g_entry[84].value[15]`` in the packed-write revision for
+``u_col0.u_collector0.g_slot[0].value[54]`` in the base, and every input
+path's hold moves by about 1.7 ps; in the compact levels by about 1.1 ps.
+``make hold_compare`` lists the worst FF hold ends of each packed-write level
+beside the same ends of its base (``build/hold_compare.txt``), so such a
+loss shows at every level. The worst end of the 1 GHz packed-write revision
+is now such an input path, ``u_issue.older[93]`` from ``issue_data[79]`` at +5.84 ps, 1.68 ps
+below the base at that end (run 65).
 
 Hold buffers on input paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -151,7 +169,12 @@ around their held shapes, which overlap those shapes, so the router counts
 about 1,700 to 2,300 faults among held shapes and obstructions, stops its
 rounds early and prints that the layout does not close. Only faults on
 changed nets count, and ``scripts/check_clock_spacing.py`` checks the
-result. Where the scratch route cannot reach a spare's pins, the ECO passes
+result. The macro clock tree carries no rule, being built by hand, and only
+the 1 GHz packed-write route keeps the rule's spacing from it (section
+"Hold margin and its cost"). The 850 MHz and compact packed-write layouts,
+released without it, have 3 and 5
+shapes, one wire of a changed net each, at the default spacing within that spacing of the
+macro clock tree, which the own checks list. Where the scratch route cannot reach a spare's pins, the ECO passes
 over that spare and is made again, at most twice (once for the compact
 derivative, run 55). The scratch route runs in the layout tool, because plain
 OpenROAD left 5 violations on the same case (``tools/README.rst``).
@@ -251,9 +274,13 @@ The timing models carry each reset as a setup arc against its clock, with
 the insertion delay folded in. The block's own reset bound ignores clock
 latency, and applied to the model's pin it reads 73 to 145 ps too much
 slack. The model check therefore lists the reset group instead of bounding
-it (``doc/model_check_listed.csv``). Timed as inputs of their clocks, the
-same arcs agree with the block within 2.1 ps (run 30), and the integration
-notes tell the chip to time the resets that way or leave them false.
+it (``doc/model_check_listed.csv``). The listing stands only while its cause
+holds: the model check fails the reset rows when a reset reaches anything
+but the clear pins of its synchroniser, through buffers, or when its bound
+counts clock latency or keeps a hold relation, and is seen failing on both.
+Timed as inputs of their clocks, the same arcs agree with the block within
+2.2 ps (run 67), and the integration notes tell the chip to time the resets
+that way or leave them false.
 
 Clock pin as a lumped load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,14 +291,19 @@ pin's wire. With sign-off's driving cell on the clock port, this puts the
 3 ps target. With an ideal edge at the pin they agree within 0.1 ps (run
 24's record).
 
-No shift-mode model
-~~~~~~~~~~~~~~~~~~~
+Crossing arcs in the shift models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The models are written from the functional constraints only, with
-``scan_en`` held low, so they have no ``scan_en`` arc, and the model check
-lists that group in shift mode (``doc/model_check_listed.csv``). Every other
-group agrees with the block in shift mode as well (run 30), but no model of
-the shift mode is written.
+In shift mode ``scan_en`` also reaches the ring domain, which the block
+bounds as a crossing without clock latency, while a model arc has the
+capture clock's insertion delay in it. Written as is, the shift models read
+``scan_en`` 54 to 81 ps better than the block at setup (run 66). Their arcs
+of ``scan_en`` against ``ring_clk`` therefore come from a second model pass
+with ``ring_clk`` ideal at the mean slew of its registers' clock pins, and
+agree with the block within 0.7 ps at setup and 2.2 ps at hold (run 67). The ideal edge takes
+one slew for every ring register, and a chip that times those arcs with the
+clock latency counted, rather than with the block's bound, reads them one
+ring insertion delay (75 to 135 ps) worse than the block.
 
 Registers without a clock edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

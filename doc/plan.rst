@@ -575,6 +575,21 @@ DEF and fails if any other net's text or shapes differ. ``flow/eco_final.tcl``
 reads the result, writes the database and netlist, and times the change's
 own paths on extracted wires.
 
+The scratch session keeps the clock rule's double spacing from the held
+clock wiring that was drawn with the rule. The macro clock tree (the root,
+its eight column buffers and their nets) is built by hand in
+``flow/cts.tcl`` and routed without a rule, so in release 1.6 a changed net
+could run on the next track beside its trunk: the 1 GHz packed-write
+revision's ``scan_spare_wb_half_1`` ran 13.8 um on M6 beside ``macro_clock``
+at 0.032 um, added 1.5 fF to it, slowed the clock of column 3's east macros
+by 1.4 ps and cost 1.5 ps of hold at their ``wdata_in`` pins. Since release
+1.7 the 1 GHz packed-write route also holds the macro clock nets to the
+clock rule's spacing (``--clock-net 'macro_clock*'`` of
+``scripts/splice_routes.py`` and ``scripts/check_clock_spacing.py``). The
+850 MHz and compact packed-write layouts stay as released without it; the
+check lists what they have within the rule's spacing of the macro clock
+tree.
+
 The ECO's sign-off configuration holds the rest with a ``[frozen]`` table
 against the base's final DEF: ports, pins, pin order, outline, placement,
 clock tree (with no exception, since no sink is added), ``base_layers``

@@ -721,3 +721,47 @@ the landed commits on the present machine.
      - n/a
      - n/a
      - ``r48_compact_release_1_6.rst``
+   * - 64
+     - 99952a1
+     - 1 GHz packed-write route with the macro clock tree held to the clock rule's spacing; sign-off timing alone: FF hold +5.84 ps (+4.39 in release 1.6)
+     - n/a
+     - n/a
+     - +5.8
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``r64_shift_models_release_1_7.rst``
+   * - 65
+     - 99952a1
+     - sign-off of ``tarweed_rf_fast_eco``, recorded: SIGNOFF PASS, 29 checks
+     - +75.9
+     - 0
+     - +5.8
+     - n/a
+     - 0
+     - 37,233
+     - 6,405
+     - ``r64_shift_models_release_1_7.rst``
+   * - 66
+     - not landed as run (8efedd7 before)
+     - shift-mode models as written, 850 MHz base: ``scan_en`` setup 54 to 81 ps better in the model than the block
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r64_shift_models_release_1_7.rst``
+   * - 67
+     - 8efedd7
+     - hand-off views of the six levels with the crossing pass: every group within 2.58 ps, ``scan_en`` within 0.7 ps (setup) and 2.2 ps (hold)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r64_shift_models_release_1_7.rst``
