@@ -765,3 +765,25 @@ the landed commits on the present machine.
      - n/a
      - n/a
      - ``r64_shift_models_release_1_7.rst``
+   * - 68
+     - b52fffa
+     - release 1.7: ``make release`` in a fresh clone, 220 min 3 s, SIGNOFF PASS with ``--release`` at six levels, own checks on the six final layouts, views with both modes' models built and checked; five final DEFs byte for byte release 1.6's, the sixth run 64's
+     - +194.2, +193.7, +78.5, +75.9, +187.0, +187.1
+     - 0
+     - +6.1, +6.1, +5.9, +5.8, +8.1, +7.3 FF
+     - 0
+     - 0 (DRC 0)
+     - 36,534, 37,233, 37,342
+     - 6,296, 6,405, 6,411
+     - ``r64_shift_models_release_1_7.rst``
+   * - 69
+     - b52fffa
+     - CI in a fresh clone beside the release's own checks: 28 checks, 14 min 35 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r64_shift_models_release_1_7.rst``

@@ -154,3 +154,68 @@ at 1, ``rst_n`` bounded with clock latency and ``rst_n`` wired to a data pin
 (both break the reset rows' cause), a functional model under a shift model's
 name in the view check, and a functional model as the crossing pass in the
 merge.
+
+Run 68: release 1.7
+-------------------
+
+``make release`` in a fresh clone at b52fffa, with an empty ``build/`` and an
+empty home folder, in 220 min 3 s. From the files' times:
+
+==================================  ========  ========
+Step                                Run 68    Run 60
+==================================  ========  ========
+three layout chains side by side    14 min    17 min
+sign-off, bases                     47 min    49 min
+sign-off, packed-write revisions    51 min    49 min
+own checks on six levels            39 min    38 min
+hand-off views in three streams     63 min    60 min
+layer comparison and markers        9 min     6 min
+==================================  ========  ========
+
+The own checks ran beside CI run 69. SIGNOFF PASS with ``--release`` at all
+six levels (29 checks for each base, 30 for each packed-write level, each
+with its record check against runs 57 and 65). The final DEFs of five
+levels are release 1.6's byte for byte; the 1 GHz packed-write revision's is
+run 64's:
+
+==========================  ============  ========  ============  ==============  ==========
+Level                       Final DEF     Setup     Hold FF       Drop VDD / VSS  Power
+==========================  ============  ========  ============  ==============  ==========
+``tarweed_rf``              a817f4cd...   +194.2    +6.13         2.78 / 2.75%    123.2 mW
+``tarweed_rf_eco``          b13d3626...   +193.7    +6.12         2.78 / 2.75%    123.2 mW
+``tarweed_rf_fast``         f3e85faa...   +78.5     +5.86         2.79 / 2.26%    144.2 mW
+``tarweed_rf_fast_eco``     6ef89b7c...   +75.9     +5.84         2.79 / 2.26%    144.2 mW
+``tarweed_rf_compact``      6d3f1684...   +187.0    +8.12         2.78 / 2.68%    123.8 mW
+``tarweed_rf_compact_eco``  59e52a12...   +187.1    +7.27         2.78 / 2.68%    123.9 mW
+==========================  ============  ========  ============  ==============  ==========
+
+Setup is at SS and hold at FF in ps. The own checks passed on all six final
+layouts and netlists; the clock spacing check passed on the three
+packed-write layouts, the 1 GHz one with the macro clock tree held to the
+rule, and listed the 850 MHz and compact ones' 3 and 5 shapes within that
+spacing of the macro clock tree. ``make hold_compare`` gave run 65's table
+again. The hand-off views of the six levels, with both modes' models, gave
+the model check figures of run 67 to the hundredth of a picosecond:
+
+::
+
+    check model: base, 96 of 120 group checks compared, worst difference 2.58 ps, 12 listed, 0 failures
+    check model: packed_write, 96 of 120 group checks compared, worst difference 2.57 ps, 12 listed, 0 failures
+    check model: fast, 96 of 120 group checks compared, worst difference 2.55 ps, 12 listed, 0 failures
+    check model: fast_packed_write, 96 of 120 group checks compared, worst difference 2.55 ps, 12 listed, 0 failures
+    check model: compact, 96 of 120 group checks compared, worst difference 2.16 ps, 12 listed, 0 failures
+    check model: compact_packed_write, 96 of 120 group checks compared, worst difference 2.16 ps, 12 listed, 0 failures
+
+The hand-off tables of the integration notes are generated from these
+(``make release_tables RELEASE_SOURCE="run 68, commit b52fffa"``).
+
+Every bad input of the views failed as in run 67, and the abstract pin
+checks passed, the 1 GHz abstracts also against the 850 MHz layouts.
+``make markers``: no marker of the deck's 30 M8 and M9 rules on any of the
+six, and V7.M8.AUX.2 at 182 on each, as in release 1.6.
+
+Run 69: CI
+----------
+
+``.ci/run`` in a fresh clone at b52fffa with an empty home folder, beside
+the release's own checks: 28 checks passed, 0 failed, in 14 min 35 s.
