@@ -56,7 +56,9 @@ module rf_operand_order (
         end
     endgenerate
 
-    assign transfer = next ? complete[1] : complete[0];
+    // nothing is transferred at an edge that resets the logic, so the operand
+    // register keeps the last transfer's value through a reset
+    assign transfer = ~reset & (next ? complete[1] : complete[0]);
     assign transfer_collector = next;
     assign transfer_slots = next ? complete_slots[5:3] : complete_slots[2:0];
 

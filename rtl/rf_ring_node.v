@@ -58,7 +58,8 @@ module rf_ring_node (
 
     wire done = request & acknowledge_seen;
     wire cancel = request & ~acknowledge_seen & in_reset_seen;
-    wire refused = in_reset_seen | ~core_ready;
+    // a request is refused at every edge at which the node's reset acts
+    wire refused = reset_early | reset | in_reset_seen | ~core_ready;
     wire busy = request | acknowledge_seen;
     wire [1:0] request_status = refused ? 2'd2 : (busy ? 2'd1 : 2'd0);
     wire accept = for_us & ~op[1] & ~refused & ~busy;

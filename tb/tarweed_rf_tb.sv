@@ -1831,8 +1831,8 @@ module tarweed_rf_tb;
     wait (ring_reply_id >= fetch);
     watch_p1 = -1;
     ring_stream = 0;
-    if (ring_reply_data[early % 1024][52:51] != 2'd0)
-      fail($sformatf("request at ring edge P1+2 answered status %0d", ring_reply_data[early % 1024][52:51]));
+    if (ring_reply_data[early % 1024][52:51] != 2'd2)
+      fail($sformatf("request at ring edge P1+2 answered status %0d, expected refused", ring_reply_data[early % 1024][52:51]));
     for (int k = 0; k < 2; k++)
       if (ring_reply_data[refused[k] % 1024][52:51] != 2'd2)
         fail($sformatf("request at ring edge Q1+%0d answered status %0d", 5 + k, ring_reply_data[refused[k] % 1024][52:51]));
