@@ -61,8 +61,8 @@ set pin_via_keepout 0.2
 # Clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-# The builder keeps part of its skew limit back for routing, so 15 ps here leaves the registers
-# within about 16 ps of each other once routed.
+# The tree builder's skew target, met on its own wire estimates. Routing and the hand-built macro
+# clock branches spread the registers further; the routed skew at sign-off is in each run's record.
 set clock_skew_limit 15
 set macro_delay_buffer BUFx4_ASAP7_75t_L
 set macro_clock_lead 60
@@ -157,8 +157,9 @@ set setup_margin_placed 0
 set setup_margin 0
 # More options of the setup repair on the finished tree
 set tree_repair_options {}
-# Hold repair may use the kit's delay cells, which the pattern *xp* above bars, and leaves every path
-# at least the setup target (120 ps) and 40 ps that routing may take back
+# Hold repair may use the kit's delay cells, which the pattern *xp* above bars. At global and
+# detailed routing it leaves every path at least 160 ps of setup slack in the layout tool's timer:
+# this grade has no setup target (setup_margin 0), so this is the setup slack that hold repair keeps
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_setup_keep 160
 
