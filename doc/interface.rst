@@ -196,7 +196,8 @@ to need none. The rules are applied in this order in every cycle.
 6. A word is fully served when all its vector and scalar sources and its
    uniform operation have been served. It leaves the issue stage at the end of
    that cycle. The younger word never leaves before the older one. If both
-   are fully served in the same cycle, both leave.
+   are fully served in the same cycle, both leave. A younger word that is
+   fully served stays until the older word leaves, and leaves with it.
 
 Without conflicts a word is served and leaves in cycle 1. A stall is a cycle
 in which the older word is in the issue stage and is not fully served at its
@@ -322,7 +323,8 @@ Configuration ring
 The ring is a chain of nodes on ``ring_clk``. This block is one node with
 one register stage: every packet that enters in cycle ``m`` leaves, changed or
 not, in cycle ``m+1``, and a cycle without ``ring_in_valid`` gives a cycle
-without ``ring_out_valid``.
+without ``ring_out_valid``. ``ring_out_data`` is undefined while
+``ring_out_valid`` is 0.
 
 Packet
 ~~~~~~
@@ -363,6 +365,9 @@ Status   Answer to a write or read request
 3        reserved opcode (op = 3), no action
 =======  =====================================================================
 
+An answer to a write, read or reserved-opcode request keeps the request's
+``op``, ``addr`` and ``data``.
+
 =======  =====================================================================
 Status   Answer to a fetch; ``data`` is the last completed read's value
 =======  =====================================================================
@@ -371,6 +376,8 @@ Status   Answer to a fetch; ``data`` is the last completed read's value
 2        refused: the last request was cancelled by a core reset
 3        none: no request since the ring reset
 =======  =====================================================================
+
+A request that is not accepted leaves the fetch status and data unchanged.
 
 A fetch answer keeps the packet's ``addr``. Its ``data`` is the value
 returned by the last read that completed since the ring reset, or 0 if none
@@ -413,8 +420,10 @@ Handshake timing
 
 The request and its fields cross through two-stage synchronisers, so a
 request takes about two to three ``clk`` cycles to reach the core, and the
-acknowledge two to three ``ring_clk`` cycles to come back. A fetch sent one
-packet after the request may still find it pending. The testbench polls.
+acknowledge two to three ``ring_clk`` cycles to come back. At the rated
+clocks, after a request accepted at ring edge m, a fetch answers pending at
+edges m + 1 to m + 3 and done from m + 4, and the next request is answered
+busy through edge m + 5 and accepted from m + 6.
 
 Resets
 ------
@@ -481,9 +490,8 @@ the fetch status (to none). A request taken at edge P1 + 2 is still answered,
 with status 0 if the node accepts it, but the reset clears it at that edge, so
 it never reaches the core and a later fetch answers none. A request that
 has already reached the core still completes there, and its acknowledge is
-dropped. The node then refuses
-requests (status 2) until it has seen that the core is out of reset and the
-previous handshake is idle, which takes at least two ``ring_clk`` cycles.
+dropped. With the core running, the node refuses write and read requests at
+edges Q1 + 5 to Q1 + 7 and accepts them from Q1 + 8.
 
 Clock gating and scan
 ---------------------
