@@ -653,6 +653,7 @@ package tarweed_rf_model_pkg;
     int rcycle;
     // ring_rst_n at the last four ring edges, as in the core
     bit [3:0] rst_history;
+    bit reset_early;
     bit reset_seen;
     bit was_reset;
     int release_edge;
@@ -699,6 +700,7 @@ package tarweed_rf_model_pkg;
       core = model;
       rcycle = 0;
       rst_history = 4'b1111;
+      reset_early = 0;
       reset_seen = 0;
       was_reset = 0;
       release_edge = 0;
@@ -772,6 +774,10 @@ package tarweed_rf_model_pkg;
         return result;
       end
 
+      // At edge P1 + 2 the synchronised reset already clears the request
+      // register, and the node refuses a write or read there.
+      if (reset_early) return 4'b0100;
+
       busy_possible = (state == RING_OPEN && (touched || rcycle < accept_edge + 20)) ||
                       ((state == RING_DONE || state == RING_CANCELLED) && rcycle < finish_edge + 8);
       idle_possible = !ring_fresh && !core_deep &&
@@ -785,6 +791,7 @@ package tarweed_rf_model_pkg;
     // rst_sample is ring_rst_n as sampled at the edge that opened this ring cycle
     function void step(bit in_valid, bit [55:0] in_data, bit rst_sample, real time_ns);
       bit reset_edge = rst_history[3:1] != 3'b111;
+      reset_early = rst_history[2:0] != 3'b111;
       now_ns = time_ns;
       acted = 0;
       if (reset_edge) begin
