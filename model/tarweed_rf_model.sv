@@ -235,6 +235,8 @@ package tarweed_rf_model_pkg;
     bit judge_ready;
     bit exp_valid;
     bit judge_valid;
+    // operand_data is unknown only until the first transfer. A core reset
+    // drops the operations in flight but keeps the operand register.
     bit data_unknown;
     rf_word exp_op;
 
@@ -527,7 +529,6 @@ package tarweed_rf_model_pkg;
         judge_ready = 1;
         exp_valid = 0;
         judge_valid = 1;
-        data_unknown = 1;
         exp_op = null;
         for (int k = 0; k < 4; k++) forward_valid[k] = 0;
       end else begin
@@ -584,7 +585,7 @@ package tarweed_rf_model_pkg;
           exp_valid = 1;
         end
         judge_valid = logic_reset_seen;
-        data_unknown = 0;
+        if (exp_valid) data_unknown = 0;
 
         forward_valid[3] = forward_valid[2];
         forward_index[3] = forward_index[2];
