@@ -502,8 +502,11 @@ Cell                        Use
 ==========================  ==============================================
 
 The cluster nearest each column's mask registers holds eight ``OA21x2`` and
-four inverters, and the east clusters (the east strip and the east channel)
-two more delay cells, since a new register on a ``wb_*`` input needs about
+four inverters. It is moved from its grid point to the registers' centre,
+inside its own channel or band, because the placer can put the four registers
+on both sides of a grid point and the qualifiers must be within the ECO's
+15 um of each of them. The east clusters (the east strip and the east channel)
+hold two more delay cells, since a new register on a ``wb_*`` input needs about
 50 ps of hold delay at the fast corner. Every input is on the cluster's tie
 cell and every output is open; the gates, ties and tie nets are
 ``dont_touch`` so that no repair resizes or buffers them. The spare flops

@@ -76,12 +76,17 @@ foreach region $regions {
       set y [expr {$y0 + round(($row + 0.5) * $height / $down)}]
       set label $name
       if {$kind eq "band" && $x > $east_edge} { set label "east strip" }
-      lappend sites [list $label $x $y]
+      lappend sites [list $label $x $y $x0 $y0 $x1 $y1]
     }
   }
 }
 
-# Each column's mask registers get the nearest clusters not already taken, with more qualifiers
+# Each column's mask registers get the nearest clusters not already taken, with more qualifiers.
+# Such a cluster moves from its grid point to the registers' centre, kept inside its own region: the
+# placer can split the four registers across a band, and from the grid point the qualifiers were then
+# out of the ECO's reach of both halves.
+set row_limit [dbu $spare_cluster_width]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set extras {}
 for {set index 0} {$index < [llength $sites]} {incr index} { dict set extras $index {} }
 for {set column 0} {$column < [llength $columns]} {incr column} {
@@ -108,7 +113,12 @@ for {set column 0} {$column < [llength $columns]} {incr column} {
     lassign $pair distance index
     if {[llength [dict get $extras $index]]} continue
     dict set extras $index $spare_mask_extra
-    stage_log $stage [format "column %d mask registers: cluster %d, %.1f um" $column $index [um $distance]]
+    lassign [lindex $sites $index] label x y x0 y0 x1 y1
+    set moved_x [expr {min(max($centre_x, $x0 + $row_limit / 2), $x1 - $row_limit / 2)}]
+    set moved_y [expr {min(max($centre_y, $y0), $y1 - 8 * $row_height)}]
+    lset sites $index [list $label $moved_x $moved_y $x0 $y0 $x1 $y1]
+    stage_log $stage [format "column %d mask registers: cluster %d, %.1f um from its grid point, moved to %.1f um from their centre" \
+      $column $index [um $distance] [um [expr {abs($moved_x - $centre_x) + abs($moved_y - $centre_y)}]]]
     if {[incr taken] == $spare_mask_clusters} break
   }
 }
@@ -152,8 +162,6 @@ proc tie_inputs {inst prefix x y} {
 
 set first_row [lindex [$block getRows] 0]
 set site_width [$first_row getSpacing]
-set row_height [[$first_row getSite] getHeight]
-set row_limit [dbu $spare_cluster_width]
 set held {}
 set cluster_count 0
 set cell_count 0
