@@ -350,18 +350,19 @@ Requests and answers
 ~~~~~~~~~~~~~~~~~~~~
 
 The node holds at most one open request. A write or read request is accepted
-only when no request is open, the previous handshake has returned to idle,
-and the core domain is not in reset. The node then passes the request to the
-core over a four-phase request and acknowledge handshake. A request is done
-when the core acknowledges it. Reads are split: the read request starts the
-access, and a later fetch returns the data.
+only when no request is open, the previous handshake has returned to idle, and
+neither the core domain nor the node is in reset. The node then passes the
+request to the core over a four-phase request and acknowledge handshake. A
+request is done when the core acknowledges it. Reads are split: the read
+request starts the access, and a later fetch returns the data.
 
 =======  =====================================================================
 Status   Answer to a write or read request
 =======  =====================================================================
 0        accepted: the request is open
 1        busy: another request is open or its handshake is still returning
-2        refused: the core domain is in reset (takes precedence over busy)
+2        refused: the core domain or the node is in reset (takes precedence
+         over busy)
 3        reserved opcode (op = 3), no action
 =======  =====================================================================
 
@@ -458,8 +459,9 @@ Port or state                     Behaviour
                                   A word is never taken at an edge that resets
                                   the logic. The first word can be taken at
                                   edge R1 + 5.
-issue stage, read pipeline,       emptied; every operation in flight is dropped
-collectors, operand register
+issue stage, read pipeline,       emptied; every operation in flight is dropped,
+collectors, operand register      and ``operand_data`` keeps the last transfer's
+                                  value
 ``operand_valid``                 0 after the first edge that resets the logic
 vector and scalar writeback       ignored at every edge that resets the logic;
                                   accepted from edge R1 + 5. A writeback taken
@@ -486,12 +488,11 @@ at edge P1 + 2, straight from the synchronised reset, and the rest of the node
 is reset at every edge from P1 + 3 through Q1 + 4. It ignores
 ``ring_in_valid`` at those edges, drives ``ring_out_valid`` 0 after them, and
 takes packets again from edge Q1 + 5. A ring reset clears the open request and
-the fetch status (to none). A request taken at edge P1 + 2 is still answered,
-with status 0 if the node accepts it, but the reset clears it at that edge, so
-it never reaches the core and a later fetch answers none. A request that
-has already reached the core still completes there, and its acknowledge is
-dropped. With the core running, the node refuses write and read requests at
-edges Q1 + 5 to Q1 + 7 and accepts them from Q1 + 8.
+the fetch status (to none). A write or read request taken at edge P1 + 2 is
+refused (status 2). A request that has already reached the core still
+completes there, and its acknowledge is dropped. With the core running, the
+node refuses write and read requests at edges Q1 + 5 to Q1 + 7 and accepts
+them from Q1 + 8.
 
 Clock gating and scan
 ---------------------

@@ -32,6 +32,12 @@ gives the edges F1 + 2 to R1 + 3 and F1 + 3 to R1 + 4 of the specification.
 Because only the samples count, the bench may move a reset pin at any time
 within a cycle.
 
+A core reset keeps ``operand_data``, so the model leaves it known through the
+reset and the check that it changes only with ``operand_valid`` runs across
+every reset. ``test=core_reset`` and ``test=stress +seed=3`` both reach an
+operation whose transfer was due at F1 + 3. In the ring, the model allows only
+status 2 for a write or read request taken at P1 + 2.
+
 The bench may not look inside the design, so it cannot watch
 ``core_reset_early`` and ``ring_reset_early`` directly. Instead it runs its own
 instance of ``reset_sync`` on each reset pin and asserts that the output
@@ -105,9 +111,8 @@ uniform results landing at F1 + 3, + 4   dropped
 
 The nine ring resets run the same phases with a packet entering in every ring
 cycle. The node must pass the packet taken at P1 + 2, none from P1 + 3 to
-Q1 + 4, and the one at Q1 + 5. A read request at P1 + 2 is accepted and then
-lost with the rest of the request state, so a fetch at Q1 + 9 answers none,
-and requests at Q1 + 5 and Q1 + 6 are refused.
+Q1 + 4, and the one at Q1 + 5. Read requests at P1 + 2, Q1 + 5 and Q1 + 6
+are refused, and a fetch at Q1 + 9 answers none.
 
 Scalar order
 ~~~~~~~~~~~~
