@@ -13,11 +13,10 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SDC_FILES := constraints/tarweed_rf.sdc constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 FLOW_COMMON := flow/config.tcl flow/setup.tcl tools/layout_hooks.tcl
 
-# The 1 GHz packed-write scratch route also keeps the clock rule's spacing from the macro clock tree,
-# which the base draws without a rule (flow/cts.tcl builds it by hand). A new wire on the track beside
-# its trunk cost that revision 1.5 ps of hold at the macros of column 3 in release 1.6. The 850 MHz and
-# compact packed-write layouts stay as released, without it.
-MACRO_CLOCK_SPACING := --clock-rule CTS_NDR_0 --clock-net 'macro_clock*'
+# The packed-write scratch route also keeps the clock rule's spacing from the macro clock tree, which
+# the base draws without a rule (flow/cts.tcl builds it by hand). A new wire on the track beside its
+# trunk cost the 1 GHz revision 1.5 ps of hold at the macros of column 3 in release 1.6.
+ECO_CLOCK_SPACING := --clock-rule CTS_NDR_0 --clock-net 'macro_clock*'
 
 # Speed grade and outline. GRADE=fast builds the 1 GHz grade of the base revision from the same RTL, in
 # build/fast, with the grade's mode constraints and its settings in flow/grade_fast.tcl. GRADE=compact
@@ -35,7 +34,6 @@ SDC_FILES += constraints/fast/func.sdc constraints/fast/shift.sdc constraints/fa
 FLOW_COMMON += flow/grade_fast.tcl
 export FLOW_GRADE := fast
 LEVEL := $(DESIGN)_fast
-ECO_CLOCK_SPACING := $(MACRO_CLOCK_SPACING)
 else ifeq ($(GRADE),compact)
 GRADE_BUILD := $(BUILD)/compact
 PNR := $(GRADE_BUILD)/pnr
@@ -467,15 +465,8 @@ own_checks:
 	python3 scripts/check_feed_points $(FAST_PNR)/feed_points.toml signoff/$(DESIGN)_1ghz.toml || failed=1; \
 	python3 scripts/check_feed_points $(COMPACT_PNR)/feed_points.toml signoff/$(DESIGN)_compact_grid.toml || failed=1; \
 	for pnr in $(BASE_ECO_PNR) $(FAST_ECO_PNR) $(COMPACT_ECO_PNR); do \
-		if [ $$pnr = $(FAST_ECO_PNR) ]; then set -- $(MACRO_CLOCK_SPACING); else set --; fi; \
-		spacing=$$(python3 scripts/check_clock_spacing.py --def $$pnr/final.def --lef $(TECH_LEF) --nets $$pnr/eco_nets.txt "$$@") \
-			|| failed=1; echo "$$pnr: $$(echo "$$spacing" | tail -1)"; \
-	done; \
-	for pnr in $(BASE_ECO_PNR) $(COMPACT_ECO_PNR); do \
-		python3 scripts/check_clock_spacing.py --def $$pnr/final.def --lef $(TECH_LEF) --nets $$pnr/eco_nets.txt \
-			$(MACRO_CLOCK_SPACING) > $$pnr/reports/macro_clock_spacing.txt; \
-		test $$? -le 1 || failed=1; \
-		echo "$$pnr: listed miss, as released: $$(grep -c '^FAIL' $$pnr/reports/macro_clock_spacing.txt) shapes within the clock rule's spacing of the macro clock tree"; \
+		spacing=$$(python3 scripts/check_clock_spacing.py --def $$pnr/final.def --lef $(TECH_LEF) --nets $$pnr/eco_nets.txt \
+			$(ECO_CLOCK_SPACING)) || failed=1; echo "$$pnr: $$(echo "$$spacing" | tail -1)"; \
 	done; \
 	python3 scripts/check_clocking --def $(PNR)/final.def --label base --tree-built --jobs $(SIGNOFF_JOBS) \
 		--run $(BUILD)/clocking/base || failed=1; \

@@ -39,4 +39,4 @@ max = 0
 # the nets that the change rewires (flow/eco.tcl lists them in eco_nets.txt), and no other
 [[goal]]
 figure = "nets_rerouted"
-max = 53
+max = 52
