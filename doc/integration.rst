@@ -260,24 +260,24 @@ the 850 MHz base revision's final layout, every signal pin on its position
 and layer and every supply pin shape present, and fails on a moved pin.
 
 =================================  =============================================================
-Item                               1 GHz base revision (run 57)
+Item                               1 GHz base revision (run 73)
 =================================  =============================================================
 ``clk``                            1,000 ps in ``func``, 10 ns in ``shift``; ``ring_clk`` 10 ns
 crossing bound                     1,000 ps (``set_max_delay -ignore_clock_latency``)
 ``scan_en`` in shift mode          400 ps after the mean clock arrival at the registers
 port delays                        as at 850 MHz, in ps
-power at the workload (TT)         144.2 mW, of which macros 16 x (Liberty power + 2.35 mW)
-energy per cycle                   144.2 pJ (at most 152 pJ)
-static drop at the worst offset    VDD 2.79%, VSS 2.26%
-SLVT share                         1.1% of cells
-setup at SS, hold at FF            +78.5 ps, +5.9 ps
+power at the workload (TT)         144.3 mW, of which macros 16 x (Liberty power + 2.35 mW)
+energy per cycle                   144.3 pJ (at most 152 pJ)
+static drop at the worst offset    VDD 2.81%, VSS 2.28%
+SLVT share                         3.0% of cells
+setup at SS, hold at FF            +73.1 ps, +6.0 ps
 =================================  =============================================================
 
 The grade has its own power grid: M5 has more straps beside the macro
 columns and over the macros up to their edges. M8 and M9, and so the supply
 pins, are those of the 850 MHz grade (M8 had narrow straps every 1.12 um up to
 release 1.5, which broke the deck's spacing rules). The chip's grid must supply the grade's
-higher current (144.2 mW against 123.2 mW).
+higher current (144.3 mW against 123.4 mW).
 
 Since release 1.5 the grade has its packed-write revision,
 ``tarweed_rf_fast_eco``, with views from ``make handoff GRADE=fast
@@ -351,12 +351,12 @@ V7, M8, V8, M9               the same (power only, also held by ``frozen``)
 ===========================  =================================================
 
 So a change between the revisions costs the M1 to M7 and V1 to V6 masks.
-At 850 MHz 52 nets were rerouted, at 1 GHz and in the compact derivative 53
-(sign-off's ``nets_rerouted``, run 57).
+At 850 MHz and in the compact derivative 52 nets were rerouted, at 1 GHz 51
+(sign-off's ``nets_rerouted``, runs 73 and 74).
 
 Each packed-write change took 30 spares: two buffers, four delay cells, and
 two inverters and four ``OA21x2`` a column. What is left for a later fix,
-from ``scripts/spare_report.py`` on the packed-write layouts (run 45):
+from ``scripts/spare_report.py`` on the packed-write layouts (runs 73 and 74):
 
 =============  ======  ==============================================================
 Kind           Free    Where
@@ -368,7 +368,7 @@ flop           52      one a cluster, clock on its tie, off the chains
 ``OA21x2``     64      at least four within 15 um of each column's mask registers
 ``AOI21x1``    52
 ``OAI21x1``    52
-``BUFx6f``     50      the nearest to column 3 and the write stage 28 to 29 um away
+``BUFx6f``     50      the nearest to the write stage 26.6 to 29.3 um away
 ``HB4xp67``    116     two a cluster, four in the east clusters
 =============  ======  ==============================================================
 

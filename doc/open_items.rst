@@ -1,13 +1,13 @@
 Open items
 ==========
 
-Release 1.7 meets every check and locked limit of sign-off at its six
+Release 1.8 meets every check and locked limit of sign-off at its six
 levels: the base and packed-write revisions of the 850 MHz grade, the 1 GHz
-grade and the compact derivative. What stays open are margins that the block sets itself, costs of the
-spares and the metal-only change, limits of the kit's views and of the
-hand-off models, and places where a check of the project's own stands in for
-one that sign-off does not make. Of these, the drops (VDD 2.78 to 2.79% on
-every grid) are nearest their limit.
+grade and the compact derivative. What stays open are margins that the block
+sets itself, costs of the spares and the metal-only change, limits of the
+kit's views and of the hand-off models, and places where a check of the
+project's own stands in for one that sign-off does not make. Of these, the
+drops (VDD 2.77 to 2.81% on every grid) are nearest their limit.
 
 Each item below has one line in the README. Run numbers refer to
 ``runs/index.rst`` and the records beside it.
@@ -19,41 +19,40 @@ Hold margin and its cost
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The flow repairs hold to 8 ps in the layout tool's own timer, which reads up
-to about 3 ps more than sign-off's (run 19). Sign-off then reads +6.1 ps at
-FF at 850 MHz in both revisions and +7.0 ps in the 1 GHz base (run 45), where
-release 1.4 read +4.7 and +2.7 ps with a 5 ps margin. The margin is the
-block's own. It cost 156 hold buffers at 850 MHz (715 against 559) and 108
-in the 1 GHz grade (794 against 686), counted by ``make hold_report`` on the
-final layouts of release 1.4 rebuilt from its commit and of release 1.5
-(run 41). A chip that times the block flat may read a few picoseconds less
-again. On the legal M8 grid the 1 GHz base reads +5.9 ps and its packed-write
-revision read +4.4 ps at FF in release 1.6 (run 56), under the block's own
-5 ps target, at a macro's ``wdata_in[15]``, a net that the change does not
-touch. The change's scratch route had put a scan net on the track beside the
-macro clock trunk, which slowed the clock of column 3's east macros. With the
-macro clock tree held to the clock rule's spacing the revision reads
-+5.8 ps (run 65). The compact levels read +8.1 and +7.3 ps.
+to about 3 ps more than sign-off's (run 19). Sign-off reads +7.2 and +7.5 ps at FF at
+850 MHz, +6.0 and +6.0 ps at 1 GHz and +7.2 and +7.0 ps in the compact pair
+(runs 73 and 74), where release 1.4 read +4.7 and +2.7 ps with a 5 ps margin. The
+margin is the block's own. It cost 156 hold buffers at 850 MHz (715 against
+559) and 108 in the 1 GHz grade (794 against 686), counted by
+``make hold_report`` on the final layouts of release 1.4 rebuilt from its
+commit and of release 1.5 (run 41). A chip that times the block flat may read
+a few picoseconds less again. The packed-write revisions' scratch route keeps
+the clock rule's spacing from the macro clock tree, since a wire on the track
+beside its trunk once cost the 1 GHz revision 1.5 ps at column 3's macros
+(run 64).
 
 Port hold slacks and the reference register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off counts the port budgets from the register nearest the mean clock
 arrival, and a packed-write level's netlist differs from its base's, so
-sign-off may pick another reference register there. At 1 GHz it picks
-``u_scalar_file.g_entry[84].value[15]`` in the packed-write revision for
-``u_col0.u_collector0.g_slot[0].value[54]`` in the base, and every input
-path's hold moves by about 1.7 ps; in the compact levels by about 1.1 ps.
-``make hold_compare`` lists the worst FF hold ends of each packed-write level
-beside the same ends of its base (``build/hold_compare.txt``), so such a
-loss shows at every level. The worst end of the 1 GHz packed-write revision
-is now such an input path, ``u_issue.older[93]`` from ``issue_data[79]`` at +5.84 ps, 1.68 ps
-below the base at that end (run 65).
+sign-off may pick another reference register there. In release 1.7 that
+moved every input path's hold by 1.7 ps at 1 GHz and 1.1 ps in the compact
+pair (run 65). ``make hold_compare`` lists the worst FF hold ends of each
+packed-write level beside the same ends of its base
+(``build/hold_compare.txt``), so such a loss shows at every level. In release
+1.8 no such shift shows (run 74). Of the ends under 20 ps, one at 850 MHz,
+none at 1 GHz and seven in the compact pair lost more than 1 ps; the largest
+loss is 2.36 ps, at ``u_write.write_data[16]`` from ``wb_data[16]`` in the
+compact revision, which keeps +13.9 ps. The worst FF hold ends are +7.19 and
++7.54 ps at 850 MHz, +6.04 and +6.04 ps at 1 GHz, and +7.18 and +6.99 ps in
+the compact pair.
 
 Hold buffers on input paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Of the 715 hold buffers at 850 MHz, 441 are on paths from input ports (424
-of 559 in release 1.4). The
+Of the 721 hold buffers at 850 MHz, 482 are on paths from input ports to
+register inputs (run 73; 424 of 559 in release 1.4). The
 port budgets count from a reference register whose clock is taken early,
 with no credit for the part of the tree it shares with the capturing
 register. That costs an input path about 16 ps at FF (run 16).
@@ -94,14 +93,16 @@ Power
 Drops near the limit
 ~~~~~~~~~~~~~~~~~~~~
 
-Every grid reads within 0.22 points of the 3% limit at its worst bump offset:
+Every grid reads within 0.23 points of the 3% limit at its worst bump offset
+(run 73):
 
 =============  ======  ======  ==============================================
 Grid           VDD     VSS     Worst point
 =============  ======  ======  ==============================================
-850 MHz        2.78%   2.75%   ``macro_clock_buffer_col3_east``
-1 GHz          2.79%   2.26%   column 3's east macro (``u_col3.g_bank[3]``)
-compact        2.78%   2.68%   column 0's bank 2 macro
+850 MHz        2.78%   2.58%   ``macro_clock_buffer_col3_east``
+1 GHz          2.81%   2.28%   the strip east of column 3 (VDD), its clock
+                               buffer (VSS)
+compact        2.77%   2.67%   column 0's bank 2 macro
 =============  ======  ======  ==============================================
 
 The 850 MHz drop rose from VDD 2.40% in release 1.0 (run 14) to 2.79% in
@@ -140,53 +141,40 @@ The deck's V7.M8.AUX.2, which asks a V7 cut as wide as the M8 shape above it,
 stands at 182 markers on every grid, since any via array under a wide strap
 breaks it. Sign-off counts it as a rule that stock blocks break too.
 
-Clock skew at 850 MHz
-~~~~~~~~~~~~~~~~~~~~~
-
-Skew between registers at SS rose from 19.2 ps (release 1.4, run 40) to
-24.8 ps (``make figures``, run 45), against the plan's 30 ps. Sign-off's
-own skew figure reads 27.5 ps. The tree reads 13.5 ps at the clock
-tree stage and grows at global route, as in release 1.4 (13.3 to 21.6 ps),
-but more. Setup keeps +194 ps and hold +6.1 ps at FF. The 1 GHz grade rose
-from 16.6 to 19.5 ps.
-
 Spare reach
 ~~~~~~~~~~~
 
 The plan asks for spares within about 15 um of every register group. The
-worst register of a group is 16.8 um from its nearest free spare of each
-kind at 850 MHz (a collector of column 2, run 41), 17.0 um at 1 GHz and
-16.3 um in the compact derivative (collectors, run 57). After each packed-write change the
-nearest free buffer to column 3's mask registers and to the write stage is
-28 to 29 um away, since both spare buffers there were taken.
+worst register of a group is 17.8 um from its nearest free spare of a kind at
+850 MHz, 18.5 um at 1 GHz and 19.5 um in the compact derivative (run 73), in
+each case a write-stage register on the east edge and its nearest
+``AOI21x1``. After each packed-write change the nearest free buffer to the
+write stage is 26.6 to 29.3 um away, since the change takes the spare buffers
+there.
 
 Scratch route of the changed nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The changed nets are routed in a scratch session in which every other net is
-a special net. The clock nets' spacing rule is kept by obstructions grown
-around their held shapes, which overlap those shapes, so the router counts
-about 1,700 to 2,300 faults among held shapes and obstructions, stops its
-rounds early and prints that the layout does not close. Only faults on
-changed nets count, and ``scripts/check_clock_spacing.py`` checks the
-result. The macro clock tree carries no rule, being built by hand, and only
-the 1 GHz packed-write route keeps the rule's spacing from it (section
-"Hold margin and its cost"). The 850 MHz and compact packed-write layouts,
-released without it, have 3 and 5
-shapes, one wire of a changed net each, at the default spacing within that spacing of the
-macro clock tree, which the own checks list. Where the scratch route cannot reach a spare's pins, the ECO passes
-over that spare and is made again, at most twice (once for the compact
-derivative, run 55). The scratch route runs in the layout tool, because plain
-OpenROAD left 5 violations on the same case (``tools/README.rst``).
+a special net. The clock nets' spacing rule, and the macro clock tree, which
+is built by hand without a rule, are kept by obstructions grown around their
+held shapes. These overlap the shapes, so the router counts about 2,400 to
+3,700 faults among held shapes and obstructions, stops its rounds early and
+prints that the layout does not close. Only faults on changed nets count, and
+``scripts/check_clock_spacing.py`` checks the result. Where the scratch route
+cannot reach a spare's pins, the ECO passes over that spare and is made
+again, at most twice (once at 1 GHz, run 72). The scratch route runs in the
+layout tool, because plain OpenROAD left 5 violations on the same case
+(``tools/README.rst``).
 
 Goals of the metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each packed-write configuration holds sign-off's ``nets_rerouted`` to a
 fixed count, the nets that ``flow/eco.tcl`` lists plus the tie net that the
-change leaves with one pin (52 at 850 MHz, 53 at 1 GHz and 53 for the
-compact derivative). Any change to the ECO must set the count again from its
-``eco_nets.txt``.
+change leaves with one pin (52 at 850 MHz, 51 at 1 GHz and 52 for the
+compact derivative, run 73). Any new base or change to the ECO must set the
+count again from its ``eco_nets.txt``.
 
 The change's hold delay is chosen on placement estimates, one spare delay
 cell at a time, until the estimate is 10 ps over the flow's margin, and is
@@ -260,9 +248,10 @@ depend on the period.
 RTL change after the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL was changed once after the RTL freeze, to make the reset assertion
-synchronous (commit d528b92). The outline stayed frozen. Releases 1.5 and
-1.6 changed no RTL.
+The RTL was changed twice after the RTL freeze: to make the reset assertion
+synchronous (commit d528b92), and in release 1.8 to mend two faults at the
+edges where a reset acts (commit 5f44411), for which every level was laid out
+again. The outline stayed frozen.
 
 Timing models and clock coverage
 --------------------------------

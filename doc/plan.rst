@@ -374,8 +374,9 @@ Grid      Rail                    Sweep up to release 1.5     Sweep from release
 850 MHz   VSS                     2.443% at (15, 40) um       2.700% at (7.1, 35) um
 ========  ======================  ==========================  ==========================
 
-The new VSS offset reads 2.75% at sign-off against 3% (run 48), so the
-850 MHz levels keep their layouts and take the new feed points. The 1 GHz
+The new VSS offset read 2.75% at sign-off against 3% (run 48), so the
+850 MHz levels kept their layouts and took the new feed points. The layouts
+of release 1.8 read VDD 2.78% and VSS 2.58% (run 73). The 1 GHz
 and compact grids are given in their sections.
 
 The worst case is a rail with six bumps whose last bump column is 46 um
@@ -707,7 +708,8 @@ M8 2.0 um at 6.0 um        VSS     2.200% at (15, 40) um       2.514% at (7.1, 3
 
 At sign-off the legal straps cost more than the floorplan analysis showed:
 VDD 2.79% and VSS 2.26% (run 56), against 1.94% and 1.72% with the first
-pattern (run 45). The worst point moved from the east macro clock buffer
+pattern (run 45), and VDD 2.81% and VSS 2.28% on the layouts of release 1.8
+(run 73). The worst point moved from the east macro clock buffer
 into column 3's east macro, whose M4 supply stripes drew their current
 laterally through the dense M8, so the floorplan analysis, which spreads the
 cells' power over the taps, did not see it. It is still under 3%.
@@ -829,7 +831,7 @@ straps and meet the deck's rules, so the supply pins are M9 straps of 2.0 um
 every 6.0 um as on the released die. On the floorplan the sweep up to
 release 1.5 finds VDD 2.014% at (45, 0) um and VSS 2.086% at (2.0, 47.5) um,
 and the window-edge sweep VDD 2.014% at (45, 0) um and VSS 2.114% at (47.9,
-47.5) um. Sign-off reads VDD 2.78% and VSS 2.68% (run 57).
+47.5) um. Sign-off reads VDD 2.77% and VSS 2.67% (run 73).
 
 Tree and repair
 ~~~~~~~~~~~~~~~

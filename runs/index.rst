@@ -787,3 +787,58 @@ the landed commits on the present machine.
      - n/a
      - n/a
      - ``r64_shift_models_release_1_7.rst``
+   * - 70
+     - c9fdbe8
+     - bench on the reset fixes: each mend's bench run fails on the RTL before it (``core_reset`` and ``stress +seed=3``, ``reset_phase``) and all 12 pass on the fixed RTL; coverage 100%, mutants 30 of 30, 19 of 20 control
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r70_reset_faults_release_1_8.rst``
+   * - 71
+     - e423a1c
+     - ``make layouts`` on the reset fixes: three bases and the compact packed-write revision built; the 850 MHz and 1 GHz ECOs stopped on their spare-reach check (column 2's mask registers split across a band at 1 GHz)
+     - +175.2, +79.8, +176.3 (layout tool)
+     - 0
+     - +8.1, +8.2, +8.1 FF (layout tool)
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - ``r70_reset_faults_release_1_8.rst``
+   * - 72
+     - dab0c56
+     - ``make layouts`` with each column's qualifier cluster at its mask registers: all six levels, ECOs at most half of the qualifiers in reach, 1 GHz ECO on its second attempt
+     - +185.0, +182.9, +72.4, +70.1, +173.2, +172.4 (layout tool)
+     - 0
+     - +8.1, +8.2, +7.5, +7.7, +8.1, +8.1 FF (layout tool)
+     - 0
+     - 0 on changed nets
+     - 36,957, 37,164, 37,478
+     - n/a
+     - ``r70_reset_faults_release_1_8.rst``
+   * - 73
+     - 6f1c9d6
+     - ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS at six levels, recorded; own checks passed; 850 MHz and compact packed-write routes listed 14 and 6 shapes near the macro clock tree
+     - +186.2, +186.8, +73.1, +72.4, +175.9, +175.7
+     - 0
+     - +7.2, +7.7, +6.0, +6.0, +7.2, +6.9 FF
+     - 0
+     - 0 (DRC 0)
+     - 36,957, 37,164, 37,478
+     - 6,352, 6,367, 6,404
+     - ``r70_reset_faults_release_1_8.rst``
+   * - 74
+     - 7b35032
+     - 850 MHz and compact packed-write routes with the macro clock spacing, sign-off recorded: SIGNOFF PASS, 52 nets rerouted each
+     - +184.5, +176.2
+     - 0
+     - +7.5, +7.0 FF
+     - 0
+     - 0 (DRC 0)
+     - 36,957, 37,478
+     - 6,352, 6,404
+     - ``r70_reset_faults_release_1_8.rst``
