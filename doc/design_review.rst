@@ -495,13 +495,12 @@ of the plan.
        3's macros, 1.5 ps under the base on nets that the change does not
        touch.
      - medium
-     - The 1 GHz packed-write route holds the macro clock nets to the clock
+     - Every packed-write route holds the macro clock nets to the clock
        rule's spacing (``--clock-net``), and its check fails on a changed
-       net closer than that. The 850 MHz and compact packed-write layouts
-       stay as released and list what they have within that spacing.
+       net closer than that.
      - ``tests/run_clock_spacing_cases``, ``tests/run_splice_cases``, the
        check in the ECO build and the own checks, ``make hold_compare``
-       (runs 64, 65)
+       (runs 64, 65, 74)
    * - 32
      - The first shift-mode models read ``scan_en`` 54 to 81 ps better than
        the block at setup: its worst paths cross into the ring domain, which
@@ -512,3 +511,14 @@ of the plan.
        model pass with ``ring_clk`` ideal (``scripts/merge_crossing_arcs.py``).
      - the model check in shift mode at every level and corner, and its bad
        inputs (runs 66, 67)
+   * - 33
+     - The cluster that holds a column's qualifiers was the grid cluster
+       nearest the mask registers' centre. Where the placer puts the four
+       registers on both sides of a grid point (column 2 at 1 GHz, 19 um
+       apart), that cluster stands 16 to 18 um from every register, and the
+       ECO found 3 ``OA21x2`` within its 15 um reach.
+     - high
+     - The chosen cluster moves to the registers' centre, inside its own
+       channel or band, so all its qualifiers are within reach.
+     - the ECO's count of qualifiers within reach of each column before and
+       after the change, the spare report's distances (runs 71, 72)
