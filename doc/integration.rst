@@ -117,16 +117,15 @@ hand-off constraints carry against the pin like the other budgets. It is the
 block's own, as the specification sets none, and is smaller than the scan
 ports' 2.5 ns because ``scan_en`` also reaches the ring domain (chain 7 and
 the ring node's clock gates), where its paths keep the 1,176 ps crossing bound
-between the clocks: they have +219.1 ps at SS, the block's worst shift-mode
-setup (run 67). In functional mode ``scan_en`` stays held low.
+between the clocks: they have +232.3 ps at SS (run 75). In functional mode ``scan_en`` stays held low.
 
 The specification counts each port budget from the mean clock arrival at the
 registers, and sign-off takes that arrival at the register nearest the mean.
 The hand-off constraints therefore add that register's clock arrival to each
 input delay and take it off each output delay (the late arrival for ``-max``
 and the early one for ``-min``). For example, the issue port's 530 ps budget
-becomes an input delay of 785.4 ps at SS, because ``clk`` reaches the
-reference register 255.4 ps after the pin (late). The arrivals of each corner
+becomes an input delay of 783.0 ps at SS, because ``clk`` reaches the
+reference register 253.0 ps after the pin (late). The arrivals of each corner
 are in the first table below and in each file's header. Read with the
 netlist and the parasitics, the hand-off constraints give every port group
 the slack that the sign-off constraints give it without derate, to within
@@ -161,9 +160,9 @@ shift model and those constraints, ``scan_en`` reaches the ``clk`` scan
 flops and clock gates at the shift period, with about 8.9 ns to spare, and
 the ring domain (chain 7 and the ring node's clock gates) against the
 crossing bound of one functional period, which is the tight part:
-+219.1 ps at SS at 850 MHz, +159.2 to +160.1 ps at 1 GHz and +205.7 to
-+206.1 ps in the compact derivative, read the same by the shift models within
-0.7 ps (run 67). A chip that times its own ``scan_en`` path against the model
++232.3 to +232.4 ps at SS at 850 MHz, +121.4 ps at 1 GHz and +193.4 to
++193.5 ps in the compact derivative, read the same by the shift models within
+0.7 ps at SS and 2.4 ps at any corner (run 75). A chip that times its own ``scan_en`` path against the model
 applies the block's crossing bound to the arcs against ``ring_clk``, as the
 hand-off constraints write it, and not a clock group, which would drop them.
 

@@ -70,8 +70,8 @@ Scan enable budget, 850 MHz
 
 ``scan_en`` has a shift-mode budget of 500 ps, which is the block's own, as
 the specification sets none. It is held below the scan ports' 2.5 ns by the
-1,176 ps crossing bound on its ring-domain paths, which have +203.2 ps at SS
-(+202.6 ps in the packed-write revision, run 45).
+1,176 ps crossing bound on its ring-domain paths, which have +232.3 ps at SS
+(+232.4 ps in the packed-write revision, run 75).
 
 Release 1.3 introduced this budget. Until then shift mode held ``scan_en``
 at 1, which left the registers behind clock gates untimed in every timer
@@ -83,9 +83,8 @@ Scan enable budget, 1 GHz grade
 
 The grade's ``scan_en`` budget is 400 ps, derived from its 1,000 ps crossing
 bound, where the 850 MHz levels keep 500 ps. It is the block's own, like the
-850 MHz budget. Its worst shift-mode setup is +142.2 ps at SS on the legal M8
-grid (run 60; +95.5 ps in release 1.5, run 45, and +135.5 ps in release 1.4,
-run 37).
+850 MHz budget. Its ring-domain paths have +121.4 ps at SS against that bound
+(run 75).
 
 Power
 -----
@@ -261,14 +260,14 @@ Resets in the timing models
 
 The timing models carry each reset as a setup arc against its clock, with
 the insertion delay folded in. The block's own reset bound ignores clock
-latency, and applied to the model's pin it reads 73 to 145 ps too much
+latency, and applied to the model's pin it reads 59 to 124 ps too much
 slack. The model check therefore lists the reset group instead of bounding
 it (``doc/model_check_listed.csv``). The listing stands only while its cause
 holds: the model check fails the reset rows when a reset reaches anything
 but the clear pins of its synchroniser, through buffers, or when its bound
 counts clock latency or keeps a hold relation, and is seen failing on both.
 Timed as inputs of their clocks, the same arcs agree with the block within
-2.2 ps (run 67), and the integration notes tell the chip to time the resets
+2.6 ps (run 75), and the integration notes tell the chip to time the resets
 that way or leave them false.
 
 Clock pin as a lumped load
@@ -276,9 +275,9 @@ Clock pin as a lumped load
 
 A model sees its clock pin as a lumped capacitance, where the block has the
 pin's wire. With sign-off's driving cell on the clock port, this puts the
-``clk`` port groups about 2 ps off the block at every corner, within the
-3 ps target. With an ideal edge at the pin they agree within 0.1 ps (run
-24's record).
+``clk`` port groups 1 to 3 ps off the block at every corner, within the
+3 ps target but only just at 1 GHz (``ready`` setup at FF, 2.96 ps, run 75).
+With an ideal edge at the pin they agree within 0.1 ps (run 24's record).
 
 Crossing arcs in the shift models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -289,10 +288,10 @@ capture clock's insertion delay in it. Written as is, the shift models read
 ``scan_en`` 54 to 81 ps better than the block at setup (run 66). Their arcs
 of ``scan_en`` against ``ring_clk`` therefore come from a second model pass
 with ``ring_clk`` ideal at the mean slew of its registers' clock pins, and
-agree with the block within 0.7 ps at setup and 2.2 ps at hold (run 67). The ideal edge takes
+agree with the block within 2.4 ps at setup and 2.7 ps at hold (run 75). The ideal edge takes
 one slew for every ring register, and a chip that times those arcs with the
 clock latency counted, rather than with the block's bound, reads them one
-ring insertion delay (75 to 135 ps) worse than the block.
+ring insertion delay (61 to 135 ps) worse than the block.
 
 Registers without a clock edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -842,3 +842,25 @@ the landed commits on the present machine.
      - 36,957, 37,478
      - 6,352, 6,404
      - ``r70_reset_faults_release_1_8.rst``
+   * - 75
+     - 53be0f7
+     - release 1.8: ``make release`` in a fresh clone, 120 min 26 s, SIGNOFF PASS with ``--release`` at six levels, own checks on the six final layouts, views with both modes' models built and checked (worst 2.96 ps); final DEFs byte for byte runs 72 and 74
+     - +186.2, +184.5, +73.1, +72.4, +175.9, +176.2
+     - 0
+     - +7.2, +7.5, +6.0, +6.0, +7.2, +7.0 FF
+     - 0
+     - 0 (DRC 0)
+     - 36,957, 37,164, 37,478
+     - 6,352, 6,367, 6,404
+     - ``r70_reset_faults_release_1_8.rst``
+   * - 76
+     - 53be0f7
+     - CI in a fresh clone after the release: 28 checks, 8 min 22 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r70_reset_faults_release_1_8.rst``

@@ -185,3 +185,62 @@ The compact losses are on ``wb_data`` inputs of the write stage, near the
 change's new wires, the largest 2.36 ps at ``u_write.write_data[16]``
 (+13.9 ps left). No input path moved as a group, as they did with release
 1.7's reference registers.
+
+Run 75: release 1.8
+-------------------
+
+``make release`` in a fresh clone at 53be0f7, with an empty ``build/`` and an
+empty home folder, in 120 min 26 s. From the files' times:
+
+==================================  ========  ========
+Step                                Run 75    Run 68
+==================================  ========  ========
+three layout chains side by side    8 min     14 min
+sign-off, bases                     25 min    47 min
+sign-off, packed-write revisions    25 min    51 min
+own checks on six levels            22 min    39 min
+hand-off views in three streams     37 min    63 min
+layer comparison and markers        4 min     9 min
+==================================  ========  ========
+
+The machine ran faster this session than in run 68; no step changed. The six
+final DEFs are byte for byte those of runs 72 and 74 (17fd978e, 860d3d07,
+97172662, b43aad84, 2f8d654c, e66e7a27), and the 1 GHz ECO again passed over
+three spares after its first scratch route. SIGNOFF PASS with ``--release``
+at all six levels, 28 checks for each base and 29 for each packed-write
+level, each record check equal to runs 73 and 74 to the last digit. The
+``lock`` check is not applicable in a clone that has no locked copy beside
+it; it passed in runs 73 and 74.
+
+The own checks passed on all six, the clock spacing check with the macro
+clock tree held to the rule on all three packed-write layouts. ``make
+hold_compare`` gave run 74's table. The hand-off views of the six levels,
+with both modes' models:
+
+::
+
+    check model: base, 96 of 120 group checks compared, worst difference 1.72 ps, 12 listed, 0 failures
+    check model: packed_write, 96 of 120 group checks compared, worst difference 1.72 ps, 12 listed, 0 failures
+    check model: fast, 96 of 120 group checks compared, worst difference 2.96 ps, 12 listed, 0 failures
+    check model: fast_packed_write, 96 of 120 group checks compared, worst difference 2.96 ps, 12 listed, 0 failures
+    check model: compact, 96 of 120 group checks compared, worst difference 2.61 ps, 12 listed, 0 failures
+    check model: compact_packed_write, 96 of 120 group checks compared, worst difference 2.60 ps, 12 listed, 0 failures
+
+The 1 GHz worst is ``ready`` setup at FF, a ``clk`` port group, 0.04 ps
+inside the 3 ps bound (2.55 ps in release 1.7). ``scan_en`` in shift mode
+agrees within 0.73 ps at SS setup and 2.65 ps at any corner; its ring-domain
+paths have +232.3, +121.4 and +193.4 ps at SS in the three bases (+219.1,
++160.1 and +206.1 in release 1.7). Every bad input of the views failed, and
+the abstract pin checks passed, the 1 GHz abstracts also against the 850 MHz
+layouts. The hand-off tables of the integration notes are generated from
+these (``make release_tables RELEASE_SOURCE="run 75, commit 53be0f7"``).
+``make layer_diff``: each packed-write revision differs from its base in M1
+to M7 and V1 to V6 only. ``make markers``: no marker of the deck's 30 M8 and
+M9 rules on any of the six, and V7.M8.AUX.2 at 182 on each.
+
+Run 76: CI
+----------
+
+``.ci/run`` in a fresh clone at 53be0f7 with an empty home folder, after the
+release: 28 checks passed, 0 failed, in 8 min 22 s. An earlier CI run at
+969936f, which differs only in the review table, also passed all 28.
