@@ -422,9 +422,10 @@ Handshake timing
 The request and its fields cross through two-stage synchronisers, so a
 request takes about two to three ``clk`` cycles to reach the core, and the
 acknowledge two to three ``ring_clk`` cycles to come back. At the rated
-clocks, after a request accepted at ring edge m, a fetch answers pending at
-edges m + 1 to m + 3 and done from m + 4, and the next request is answered
-busy through edge m + 5 and accepted from m + 6.
+clocks, unless a reset of either domain reaches the node in the meantime,
+after a request accepted at ring edge m, a fetch answers pending at edges
+m + 1 to m + 3 and done from m + 4, and the next request is answered busy
+through edge m + 5 and accepted from m + 6.
 
 Resets
 ------
